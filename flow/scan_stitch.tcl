@@ -301,9 +301,9 @@ while {[llength $sinks] > $scan_enable_fanout} {
             incr x $px
             incr y $py
         }
-        set name scan_enable_${level}_$buffers
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        # a buffer and its net must not share a name, or the written netlist is not legal Verilog for every simulator
+        set buffer [odb::dbInst_create $block $buffer_master scan_enable_buffer_${level}_$buffers]
+        set net [odb::dbNet_create $block scan_enable_net_${level}_$buffers]
         [$buffer findITerm Y] connect $net
         foreach pin $group {
             $pin connect $net
