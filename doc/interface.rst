@@ -211,18 +211,18 @@ implied with no valid slot                        never published; its stale bit
 Flow control
 ------------
 
-``upd_ready`` is low while the core reset is active, during the 256-cycle clear that follows it, and whenever the engine cannot take the next packet. The engine holds the stream, among other reasons, while a configuration read is outstanding, and while accepting a leg update would make the distance from the least unpublished trigger number to the new one reach 2^14. A leg update that would pass that limit is held until records are taken. The engine never drops an accepted packet, except a reserved one and the writes that the table above drops.
+``upd_ready`` is low while the core reset is active, during the 256-cycle clear that follows it, and whenever the engine cannot take the next packet. The engine holds the stream, among other reasons, while a configuration read is outstanding, and while giving the next leg update its trigger number would make the distance from the least unpublished trigger number to the new one reach 2^14. Such an update waits in the two-entry input buffer, with at most one packet behind it, until records are taken. The engine never drops an accepted packet, except a reserved one and the writes that the table above drops.
 
 ``imp_valid`` is low while the core reset is active and rises only after the clear. ``imp_ready`` may be held low indefinitely. The engine then stops taking updates once its buffers fill, and loses nothing.
 
 Resets
 ------
 
-The two resets are asserted and released independently, and each must be held low for at least 8 cycles of its own clock. ``rst_n`` may be asserted while ``clk`` runs.
+The two resets are asserted and released independently. ``rst_n`` must be held low for at least 8 cycles of ``clk``. ``tod_rst_n`` must be held low for at least 3 cycles of ``clk``, whether or not ``tod_clk`` runs, because it is sampled in ``clk`` as well as in ``tod_clk``.
 
 A core reset clears every table, queue, buffer and count of the core, and drops every packet and record inside the engine, including one held in the output buffer. ``upd_ready`` and ``imp_valid`` are low at the first rising edge at which the reset acts on the logic behind them, and stay low until the clear ends. The first packet after the clear is accepted normally. Trigger numbers restart at 1. The time-of-day capture keeps running.
 
-A time-of-day reset alone leaves the core running. From at most 4 core cycles after ``tod_rst_n`` falls, records carry time valid 0 and time 0. Time valid stays 0 until ``tod_rst_n`` has risen and ``tod_clk`` has run for at least 4 cycles after that, however short the reset pulse was and even if ``tod_clk`` was stopped during it. A core reset has the same effect on time valid. A record never carries time valid 1 with a count that ``tod_gray`` did not hold.
+A time-of-day reset alone leaves the core running. From at most 4 core cycles after ``tod_rst_n`` falls, records carry time valid 0 and time 0. Time valid stays 0 until ``tod_rst_n`` has risen and ``tod_clk`` has run for at least 4 cycles after that, even if ``tod_clk`` was stopped during the reset. A core reset has the same effect on time valid. If ``tod_clk`` stops for more than 8 core cycles, time valid falls and the time reads 0 until ``tod_clk`` runs again, so a frozen count is never marked valid. A record never carries time valid 1 with a count that ``tod_gray`` did not hold.
 
 Scan
 ----
