@@ -117,6 +117,20 @@ A computation reads the definition and the last result word, then one leg-state 
 
 The watermark is the least j of every computation in flight, of a finished result waiting for a credit, and of the applied count.
 
+Same-cycle rules
+----------------
+
+The ordering rules leave open what happens when two of them act on one implied in the same cycle. The protocol models settle these cases, and the lane follows them:
+
+* A definition write's clear of a stale bit wins over every set, and an invalidation's set wins over the clear by a finishing computation. An invalidation absorbed into a computation that finishes in the same cycle leaves the bit clear, because that result holds the update.
+* The intake decides on the pending bits and the computations in flight as they were at the clock edge. An invalidation of an implied that leaves the queue in the same cycle is absorbed by its pending bit, since that computation reads later data.
+* A computation that has reached its last stage is no longer affected by a definition write. The lane holds definition writes for the cycles around each last stage, so the two never meet in one cycle.
+* An implied with no valid slot is dropped once its definition is read, and its stale bit is cleared unless a definition write has overtaken it.
+* The last result is read with the first leg read and written at the last stage without a bypass. At most one computation of an implied that is not overtaken is in flight, so the word cannot change in between.
+* A record repeats only with the same implied, j and definition. After a definition write, an implied may be published again with the same j under its new definition.
+* A definition write queues nothing, so an implied owes a result for the final state only when an update of one of its legs follows its last definition write.
+* At most three computations are in flight in a lane, so the intake compares each invalidation with three entries.
+
 Sequencer
 ---------
 
@@ -128,3 +142,75 @@ Ingress
 -------
 
 The ingress takes packets through a two-entry skid buffer behind a registered ``upd_ready``. A leg update needs a write credit from every lane and a request credit from the walker, and sends the leg write and the row lookup in the same cycle. A definition write or a lane read goes on the write bus, a dependency write or read and every reserved read to the walker. A read closes the read gate until the return bus reports its record loaded. A leg update is held while it would make the span from the least unpublished trigger number reach 2^14.
+
+Latency
+-------
+
+Latency counts clock edges from the edge at which an update transfers at the port (edge 0) to the edge at which its first record transfers, with empty queues and ``imp_ready`` high. s1 counts the registers after the grant register up to and including the lane's intake register, and s2 those after the lane's result register up to and including its FIFO entry. Every lane has exactly one spine stage, so s1 + s2 = 3 for every lane.
+
+========================================================== =================
+Step                                                       Registered at edge
+========================================================== =================
+update in the ingress output registers, bank address       0
+straight from them
+dependency row registered beside the banks                 2
+grant registered                                           3
+lane intake, definition address straight from it           3 + s1
+definition registered                                      5 + s1
+four leg-state words registered, one an edge               7 + s1 to 10 + s1
+sum, least quantity, change and overtake checks            11 + s1
+result in its FIFO                                         11 + s1 + s2
+output register loaded                                     12 + s1 + s2
+record transfers                                           13 + s1 + s2
+========================================================== =================
+
+This gives 16 cycles against the limit of 18. The testbench measures 16 for every lane.
+
+Throughput
+----------
+
+Each lane's leg-state SRAM has one port. An update whose leg has 32 dependents spread evenly costs every lane one write and four implieds of four leg reads, 17 port cycles, and the lane issues a read or a write in every cycle while work is queued. The engine therefore takes one such update every 17 cycles. The walker needs 7 cycles for such a row (3 to read it and 4 to grant four entries a lane), and a row of 32 dependents in one lane takes 35. At 32 changed results every 17 cycles the sequencer, at one record a cycle, would bind, so the sustained workload changes half of the results. Results wait in the lane until a FIFO credit is held. With four credits the lane keeps pace only while credits return within about 8 cycles of a push, which the merge gives whenever every lane makes progress.
+
+Size
+----
+
+The first synthesis at eight lanes gave 85,894 cells, 31,016 of them flip-flops, 797 clock gates and 40 SRAMs. A lane costs about 7,450 cells, so five lanes would give about 63,600 cells and ten about 100,800. Eight lanes are the only count that gives the 40 SRAMs of the requirements, and come nearest to 80,000 placed cells, so ``LANES`` is 8.
+
+============================ ========== ============ ========
+Unit                         Flip-flops Other cells  SRAMs
+============================ ========== ============ ========
+ingress                      468        1,120        0
+walker                       1,461      5,290        8
+each lane                    2,760      4,520 to 4,800 4
+sequencer                    5,441      9,434        0
+time of day                  154        224          0
+spine stages                 1,409      1,165        0
+============================ ========== ============ ========
+
+The lanes hold more flip-flops than first planned (2,760 against 2,400), mostly in the write buffer (848), the recompute queue (512) and the stale and pending bits (512). Placement adds scan-enable buffers, taps and repair, for 92,627 placed cells and 14,394 taps.
+
+Floorplan
+---------
+
+The outline follows from the netlist. The standard cells take 17,148 um2 once every flip-flop is counted at the size of its scan twin, and the 40 macros take 28,090 um2. At 62% utilization and 1.6:1 the core is 341.66 by 213.57 um, with a 1.08 um margin to the die.
+
+The data flows from west to east. Four macros stacked in a column take 168 um, which leaves a horizontal spine of 45.6 um across the middle of the core. The west band (47.7 um) holds two columns of four dependency banks facing each other across the walker strip, with the ingress at the spine's west end beside the ``upd_`` pins. Each lane slice (32.7 um) holds one column of four SRAMs, two north and two south of the spine, east of the lane's logic strip, with their pins facing west into it. The leg-state and definition SRAMs sit next to the spine and the sequence and result SRAMs at the core edge. The east band (32.4 um) holds the sequencer with its FIFOs, the output buffer beside the ``imp_`` pins, and the time-of-day logic at the north-east corner. Every macro stands in N or FN orientation, flush with the north or south core edge, with a keep-out of 2 um and 4 um on its pin edge.
+
+Signals route on M1 to M7. Every third M7 track is blocked over the whole block for the chip's nets. The east-west buses of the spine are meant for M6 where it has tracks and M4 elsewhere, so they keep clear of the M1 to M5 capacitance rise of the later kit update. The grid uses M1 rails, M5 straps of 0.12 um at 2.688 um (over the SRAMs they reach the macros' M4 supply pins), M6 straps of 0.288 um at 5.4 um, and M8 and M9 straps of 1.6 um at 10.8 and 21.6 um, with the supply pins on M9. Every M5 strap is centred on a free M7 track so its stacked vias miss the reserved tracks.
+
+Clocking
+--------
+
+``clk`` clocks everything but the capture of ``tod_gray``. ``tod_clk`` clocks the capture registers, the time-of-day flag and its synchronizers, about 150 flip-flops in the north-east corner. The two clocks are asynchronous. Every crossing is a two-stage synchronizer whose first stage takes one bit from a register of the other domain: the 32 Gray bits, the flag, the watchdog toggle and the acknowledge into ``clk``, and the reset request into ``tod_clk``. Each carries a ``set_max_delay`` of one core period with no hold check. The resets enter only synchronizer first stages.
+
+Flip-flops, latches and clock gates are LVT. SLVT serves only combinational cells on critical paths, 3.0% of the synthesized instances against the limit of 35%. Clock gates (ICGx2, with the test enable on ``scan_en``) are instantiated through ``ips_clock_gate`` on register groups of eight bits or more: 797 in all, most of them on FIFO and queue entries. Each SRAM's clock pin is taken from the tree ahead of its registers' leaf buffers, so the 50 ps of input hold that each SRAM pin needs is met by clock arrival and the read path gains the same time.
+
+Timing budget
+-------------
+
+At the slow corner (0.63 V, 100 C) with 5% OCV, 25 ps of setup uncertainty, LVT clock-to-output (about 69 ps) and setup leave about 685 ps for logic and wire in a cycle. Each stage keeps about 10 ps for the later 12% rise in M1 to M5 capacitance. Register-to-register wire is kept under about 150 um, which is why every lane takes one spine stage and the walker's readback and the return bus take two. Every SRAM read (218 ps typical, 10% more at sign-off) is captured in a register beside the macro before any logic, and every SRAM input comes from a register through at most one small mux.
+
+Models
+------
+
+Two Murphi models check the ordering rules before the RTL, at the smallest size at which requests collide. ``make model`` runs them outside CI. What they cover and leave out is given with them in ``model/``.
