@@ -1,0 +1,55 @@
+BUILD   := build/ips
+SIGNOFF := signoff run signoff/ips.toml
+
+.PHONY: all lint bench mutants coverage early ci ci-function ci-layout ci-checks signoff model picture clean
+
+all: $(BUILD)/6_final.def $(BUILD)/6_final.gds
+
+include tools/synth.mk
+include tools/layout.mk
+include tools/eqcheck.mk
+include checks/checks.mk
+include model/model.mk
+
+RTL := $(sort $(wildcard rtl/*.v))
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module ips $(RTL) tb/models/*.v
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+early: $(BUILD)/3_place.def
+	$(SIGNOFF) --early $(BUILD)/3_place.def
+
+signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v
+	$(SIGNOFF)
+	$(MAKE) ci-checks
+
+# what CI runs on every landing, in this order
+ci: ci-function ci-layout ci-checks
+	@echo "ci: every step passed"
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 12
+
+ci-layout:
+	$(MAKE) final
+	$(MAKE) flow-check flow-check-bad
+	$(SIGNOFF) --early $(BUILD)/3_place.def
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/6_final.v
+
+ci-checks:
+	$(MAKE) check-floorplan check-floorplan-bad
+	$(MAKE) scan-shift scan-shift-bad
+	$(MAKE) four-state four-state-bad
+	$(MAKE) check-vt check-vt-bad
+
+clean:
+	rm -rf build/ips build/signoff
