@@ -485,6 +485,19 @@ package ips_reference_pkg;
 
     // end state once the engine is idle
 
+    function string check_current(int implied);
+      result_t expected = result_at(definition_now(implied), trigger);
+      if (publish_state[implied] == NOT_PUBLISHED)
+        return $sformatf("implied %0d.%0d has no record under its current definition; expected %s", implied / 256,
+                         implied % 256, describe(expected));
+      if (published[implied].price != expected.price || published[implied].quantity != expected.quantity ||
+          published[implied].sequence_word != expected.sequence_word)
+        return $sformatf("implied %0d.%0d last published price %09h quantity %04h, expected %s for the present state",
+                         implied / 256, implied % 256, published[implied].price, published[implied].quantity,
+                         describe(expected));
+      return "";
+    endfunction
+
     function void settled_values(int implied, ref result_t values [$]);
       bit [63:0]   definition = definition_now(implied);
       int unsigned from       = last_invalidation[implied];

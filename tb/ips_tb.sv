@@ -658,6 +658,105 @@ module ips_tb;
     $display("FIGURE update_cycles %0.2f", per_update);
   endtask
 
+  // one lane's results wait for FIFO credits beside a newer record of another lane
+  task automatic waiting_results();
+    for (int pass = 0; pass < 4; pass++) begin
+      int     waiting = pass % 2 ? 1 : 6;
+      int     newer = pass % 2 ? 6 : 1;
+      int     base = 24 * pass;
+      longint earlier;
+      for (int n = 0; n < 12; n++) begin
+        add_dependent(10, waiting, base + n);
+        send_definition(waiting, base + n, single_definition(10, random_ratio()));
+        add_dependent(11, waiting, base + 12 + n);
+        send_definition(waiting, base + 12 + n, single_definition(11, random_ratio()));
+      end
+      add_dependent(12, newer, base);
+      send_definition(newer, base, single_definition(12, random_ratio()));
+      write_rows();
+      drain(300);
+      earlier = result_count;
+      ready_policy = pass < 2 ? READY_LOW : READY_RANDOM;
+      send_update(10, random_price(), 500);
+      send_update(11, random_price(), 500);
+      send_update(12, random_price(), 500, 12 * pass);
+      cycles(300);
+      ready_policy = READY_HIGH;
+      drain();
+      expect_equal(result_count - earlier, 25, "records of a lane that waited for FIFO credits");
+    end
+
+    // a busy lane beside a lane that publishes newer updates, with the write buffers kept full
+    for (int pass = 0; pass < 2; pass++) begin
+      int waiting = pass ? 2 : 5;
+      int newer = pass ? 5 : 2;
+      int spare = (waiting + 2) % 8;
+      for (int n = 0; n < 16; n++) begin
+        int legs [4];
+        int ratios [4];
+        foreach (ratios[s]) begin
+          legs[s] = 20 + (n + s) % 4 + 4 * s;
+          ratios[s] = random_ratio();
+        end
+        add_dependent(legs[0], waiting, 100 + n);
+        send_definition(waiting, 100 + n, make_definition(legs, ratios, 4'b1111));
+      end
+      for (int n = 0; n < 4; n++) begin
+        add_dependent(12, newer, 100 + n);
+        send_definition(newer, 100 + n, single_definition(12, random_ratio()));
+      end
+      write_rows();
+      drain(300);
+      ready_policy = READY_RANDOM;
+      ready_percent = 70;
+      for (int n = 0; n < 120; n++) begin
+        send_update(20 + pick(4), random_price(), 16'(1 + pick(1000)));
+        send_update(12, random_price(), 16'(1 + pick(1000)));
+        for (int d = 0; d < 4; d++)
+          send_definition(spare, 250, 64'd0);
+      end
+      drain();
+      ready_policy = READY_HIGH;
+    end
+  endtask
+
+  // every update names a new implied in lanes 0 and 7, so with imp_ready low the stream may stop only once
+  // the output buffer, result FIFOs, recompute queues, intake FIFOs, request FIFO and input buffer are full
+  task automatic full_buffers();
+    longint earlier;
+    longint updates_before;
+    longint taken;
+    int     stalled = 0;
+    for (int n = 0; n < 100; n++) begin
+      add_dependent(100 + n, 0, 140 + n);
+      add_dependent(100 + n, 7, 140 + n);
+      send_definition(0, 140 + n, single_definition(100 + n, random_ratio()));
+      send_definition(7, 140 + n, single_definition(100 + n, random_ratio()));
+    end
+    write_rows();
+    drain(300);
+
+    ready_policy = READY_LOW;
+    cycles(2);
+    earlier = result_count;
+    updates_before = accepted_updates;
+    for (int n = 0; n < 100; n++)
+      send_update(100 + n, random_price(), 16'(1 + n));
+    while (stalled < 300 && send_queue.size() > 0) begin
+      @(posedge clk);
+      stalled = offering && cycle - last_accept_cycle > 1 ? stalled + 1 : 0;
+    end
+    taken = accepted_updates - updates_before;
+    $display("updates taken while lanes 0 and 7 filled with imp_ready low: %0d", taken);
+    if (taken < 82)
+      fail($sformatf("stream held after %0d updates, fewer than the 82 that the buffers hold", taken));
+    expect_equal(result_count, earlier, "records taken while imp_ready was low");
+
+    ready_policy = READY_HIGH;
+    drain();
+    expect_equal(result_count - earlier, 200, "records after lanes 0 and 7 were filled");
+  endtask
+
   task automatic run_backlog();
     longint first;
     longint last;
@@ -690,7 +789,10 @@ module ips_tb;
     expect_equal(count, 128, "records of the backlog");
     first = result_log[0];
     last = result_log[count - 1];
-    read_end_state();
+    drain();
+    waiting_results();
+    full_buffers();
+    read_end_state(1);
     $display("FIGURE publish_cycles %0.3f", real'(last - first + 1) / real'(count));
   endtask
 
@@ -1155,9 +1257,200 @@ module ips_tb;
     read_end_state(1);
   endtask
 
+  // murphi counterexamples
+
+  localparam int PIPELINE_1        = 0;
+  localparam int PIPELINE_1_LATE   = 1;
+  localparam int PIPELINE_2        = 2;
+  localparam int PIPELINE_3        = 3;
+  localparam int PIPELINE_3_SECOND = 4;
+  localparam int PIPELINE_4        = 5;
+  localparam int PIPELINE_4_ONE    = 6;
+  localparam int PIPELINE_6        = 7;
+  localparam int PIPELINE_7        = 8;
+  localparam int PIPELINE_8        = 9;
+  localparam int MESSAGE_1         = 10;
+  localparam int MESSAGE_1_EMPTY   = 11;
+  localparam int MESSAGE_4         = 12;
+  localparam int MODEL_CASES       = 13;
+
+  localparam int STEP_FIRST  = 0;
+  localparam int STEP_SECOND = 1;
+  localparam int STEP_DEFINE = 2;
+
+  bit [31:0] leg_price [256];
+
+  task automatic send_change(int leg, int gap = 0);
+    leg_price[leg] += 1 + pick(1000);
+    send_update(leg, leg_price[leg], 16'(1 + pick(1000)), gap);
+  endtask
+
+  task automatic read_idle(int implieds [$]);
+    idle_reads = 1;
+    foreach (implieds[n])
+      send_read(3, implieds[n] / 256, implieds[n] % 256);
+    wait_reads();
+    idle_reads = 0;
+  endtask
+
+  // lanes X0 = L0 + L1 and X1 = 2 L1 (pipeline) or X1 = L1 beside a second lane with L0 and L0 - 2 L1 (message)
+  task automatic model_round(int number, int gap, bit busy, int round);
+    bit        message = number >= MESSAGE_1;
+    int        lane = round % 8;
+    int        other = (lane + 3) % 8;
+    int        index = 50 + 2 * (round / 8 % 24);
+    int        first = 100;
+    int        second = 101;
+    int        x0 = lane * 256 + index;
+    int        x1 = x0 + 1;
+    int        target = x0;
+    bit [63:0] word;
+    int        steps [$];
+    int        implieds [$];
+
+    send_definition(lane, index, make_definition('{first, second, 0, 0}, '{0, 0, 0, 0}, 4'b0011));
+    add_dependent(first, lane, index);
+    add_dependent(second, lane, index);
+    add_dependent(second, lane, index + 1);
+    implieds = '{x0, x1};
+    if (message) begin
+      send_definition(lane, index + 1, make_definition('{second, 0, 0, 0}, '{0, 0, 0, 0}, 4'b0001));
+      send_definition(other, index, make_definition('{first, 0, 0, 0}, '{0, 0, 0, 0}, 4'b0001));
+      send_definition(other, index + 1, make_definition('{first, second, 0, 0}, '{0, 3, 0, 0}, 4'b0011));
+      add_dependent(first, other, index);
+      add_dependent(first, other, index + 1);
+      add_dependent(second, other, index + 1);
+      implieds.push_back(other * 256 + index);
+      implieds.push_back(other * 256 + index + 1);
+    end else begin
+      send_definition(lane, index + 1, make_definition('{second, 0, 0, 0}, '{1, 0, 0, 0}, 4'b0001));
+    end
+    write_rows();
+    wait_sent();
+    cycles(20);
+
+    case (number)
+      PIPELINE_1: begin
+        steps = '{STEP_FIRST, STEP_SECOND, STEP_DEFINE, STEP_SECOND};
+        target = x1;
+        word = make_definition('{second, 0, 0, 0}, '{2, 0, 0, 0}, 4'b0001);
+      end
+      PIPELINE_1_LATE: begin
+        steps = '{STEP_FIRST, STEP_SECOND, STEP_SECOND, STEP_DEFINE};
+        target = x1;
+        word = make_definition('{second, 0, 0, 0}, '{2, 0, 0, 0}, 4'b0001);
+      end
+      PIPELINE_2: steps = '{STEP_FIRST, STEP_SECOND, STEP_FIRST};
+      PIPELINE_3: begin
+        steps = '{STEP_DEFINE, STEP_FIRST, STEP_SECOND, STEP_FIRST};
+        word = make_definition('{first, second, 0, 0}, '{0, 0, 0, 0}, 4'b0000);
+      end
+      PIPELINE_3_SECOND: begin
+        steps = '{STEP_DEFINE, STEP_SECOND, STEP_SECOND, STEP_SECOND};
+        target = x1;
+        word = make_definition('{second, 0, 0, 0}, '{1, 0, 0, 0}, 4'b0000);
+      end
+      PIPELINE_4: begin
+        steps = '{STEP_DEFINE, STEP_FIRST, STEP_SECOND, STEP_SECOND};
+        word = make_definition('{first, second, 0, 0}, '{0, 2, 0, 0}, 4'b0011);
+      end
+      // x0 := L0 keeps L1 in its row, so those invalidations give unchanged results
+      PIPELINE_4_ONE: begin
+        steps = '{STEP_DEFINE, STEP_FIRST, STEP_SECOND, STEP_SECOND};
+        word = make_definition('{first, second, 0, 0}, '{0, 0, 0, 0}, 4'b0001);
+      end
+      PIPELINE_6: begin
+        steps = '{STEP_SECOND, STEP_FIRST, STEP_FIRST, STEP_DEFINE};
+        word = make_definition('{first, second, 0, 0}, '{0, 2, 0, 0}, 4'b0011);
+      end
+      PIPELINE_7: begin
+        steps = '{STEP_FIRST, STEP_SECOND, STEP_FIRST, STEP_DEFINE};
+        word = make_definition('{first, second, 0, 0}, '{0, 2, 0, 0}, 4'b0011);
+      end
+      PIPELINE_8: steps = '{STEP_SECOND, STEP_SECOND, STEP_SECOND};
+      MESSAGE_1: begin
+        steps = '{STEP_SECOND, STEP_DEFINE, STEP_SECOND, STEP_SECOND};
+        word = make_definition('{first, second, 0, 0}, '{0, 2, 0, 0}, 4'b0011);
+      end
+      MESSAGE_1_EMPTY: begin
+        steps = '{STEP_SECOND, STEP_DEFINE, STEP_SECOND, STEP_SECOND};
+        word = make_definition('{first, second, 0, 0}, '{0, 0, 0, 0}, 4'b0000);
+      end
+      MESSAGE_4: begin
+        steps = '{STEP_FIRST, STEP_DEFINE, STEP_FIRST, STEP_FIRST};
+        word = make_definition('{first, second, 0, 0}, '{0, 2, 0, 0}, 4'b0011);
+      end
+    endcase
+
+    if (busy)
+      send_change(110 + lane);
+    foreach (steps[s]) begin
+      int wait_cycles = busy || s > 0 ? gap : 0;
+      case (steps[s])
+        STEP_FIRST:  send_change(first, wait_cycles);
+        STEP_SECOND: send_change(second, wait_cycles);
+        default:     send_definition(target / 256, target % 256, word, wait_cycles);
+      endcase
+    end
+
+    // a queued implied must start while writes keep arriving, most of them definitions for another lane
+    if (number == PIPELINE_6)
+      for (int n = 0; n < 160; n++)
+        if (n % 4 == 0)
+          send_update(150 + n % 50, n, n);
+        else
+          send_definition(other, 250, 64'd0);
+    settle_round(implieds, number == PIPELINE_6);
+    read_idle(implieds);
+
+    // the replaced definition left table 3 cleared, and the next update publishes under the new one
+    if (number == PIPELINE_7) begin
+      send_change(first);
+      settle_round(implieds, 0);
+    end
+  endtask
+
+  // the checks of the case come ahead of the general settled-state check
+  task automatic settle_round(int implieds [$], bit during_writes);
+    wait_sent();
+    while (quiet_cycles < 60)
+      @(posedge clk);
+    foreach (implieds[n]) begin
+      int     implied = implieds[n];
+      longint updated = model.trigger_cycle[model.last_invalidation[implied]];
+      longint published = model.record_cycle[implied];
+      if (!model.invalidated_since_definition[implied] || !has_valid_slot(model.definition_now(implied)))
+        continue;
+      if (during_writes && (published < updated || published - updated > 200 || published >= last_accept_cycle))
+        fail($sformatf("implied %0d.%0d not published within 200 cycles of its update during a stream of writes",
+                       implied / 256, implied % 256));
+      expect_clean(model.check_current(implied));
+    end
+    expect_clean(model.settle());
+  endtask
+
+  task automatic model_cases();
+    int round = 0;
+    for (int lane = 0; lane < 8; lane++)
+      for (int n = 0; n < 8; n++) begin
+        add_dependent(110 + lane, lane, 120 + n);
+        send_definition(lane, 120 + n, make_definition('{110 + lane, 118, 119, 120}, '{n % 4, 0, 1, 2}, 4'b1111));
+      end
+    write_rows();
+    drain(300);
+    for (int number = 0; number < MODEL_CASES; number++)
+      for (int gap = 0; gap < 6; gap++)
+        for (int busy = 0; busy < 2; busy++) begin
+          model_round(number, gap, busy, round);
+          round++;
+        end
+  endtask
+
   task automatic run_overtake();
     longint accepted_at;
     longint earlier;
+
+    model_cases();
 
     // two updates to one implied a few cycles apart
     add_dependent(60, 2, 20);
