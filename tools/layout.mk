@@ -1,16 +1,22 @@
 BUILD ?= build/ips
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 
 # one thread count for every run, so that a stage repeats exactly
 LAYOUT_THREADS := 8
 LAYOUT_RUN = LAYOUT_RESULTS=$(BUILD) $(LAYPNR) -threads $(LAYOUT_THREADS) -no_splash -exit
-LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(wildcard tools/hooks/*.tcl)
+# each stage follows the hooks of its own steps, so that a hook of a later stage leaves the placement standing
+LAYOUT_COMMON := flow/settings.tcl flow/setup.tcl $(wildcard tools/hooks/setup.tcl tools/hooks/place*.tcl)
+LAYOUT_TIMING := flow/settings.tcl flow/corners.tcl flow/timing_reports.tcl
 
-.PHONY: floorplan place picture check-floorplan check-floorplan-bad
+.PHONY: floorplan place cts route final picture check-floorplan check-floorplan-bad flow-check flow-check-bad
 
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_place.def
+cts: $(BUILD)/4_cts.def
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/6_final.gds
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/1_synth.v constraints/func.sdc $(LAYOUT_COMMON) \
 		flow/floorplan.tcl flow/grid.tcl flow/scan_swap.tcl
@@ -23,6 +29,26 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/scan_chains.tsv &: $(BUILD)/2
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(LAYOUT_RUN) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || { tail -20 $(BUILD)/logs/3_place.log; exit 1; }
 	grep '^scan stitch:\|^worst slack\|^tns' $(BUILD)/logs/3_place.log
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/3_place.odb constraints/func.sdc $(LAYOUT_TIMING) \
+		$(wildcard tools/hooks/cts*.tcl) flow/cts.tcl
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(LAYOUT_RUN) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1 || { tail -20 $(BUILD)/logs/4_cts.log; exit 1; }
+	grep '^worst slack\|^tns\|^slack:\|^sram clocks:\|^clock ' $(BUILD)/logs/4_cts.log
+
+# the route stage rebuilds the M4 tracks, so its DEF is the one to stream and check
+$(BUILD)/5_route.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/reports/5_route_drc.rpt \
+		$(BUILD)/reports/6_final_slack.rpt $(BUILD)/reports/6_final_wiring.rpt &: $(BUILD)/4_cts.odb constraints/func.sdc $(LAYOUT_TIMING) \
+		$(wildcard tools/hooks/*route*.tcl) flow/route.tcl
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(LAYOUT_RUN) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }
+	grep '^route:\|^worst slack\|^tns\|^slack:\|^sram clocks:\|^clock ' $(BUILD)/logs/5_route.log
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/merge_gds.py
+	mkdir -p $(BUILD)/logs
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(BUILD)/6_final.def -rd out=$@ \
+		-rd platform=$(FLOW_HOME)/platforms/asap7 > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
+	tail -3 $(BUILD)/logs/6_gds.log
 
 picture: doc/layout.png
 
@@ -47,6 +73,31 @@ check-floorplan-bad: $(BUILD)/3_place.def $(BUILD)/2_floorplan.def $(BUILD)/scan
 		sed -f $$recipe $(BUILD)/3_place.def > $(BUILD)/bad/$$case.def; \
 		if CHECK_DEF=$(BUILD)/bad/$$case.def CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_CHAINS=$(BUILD)/scan_chains.tsv \
 			$(CHECK_FLOORPLAN) > $(BUILD)/bad/$$case.log 2>&1; then \
+			echo "$$case: the check passed a damaged layout"; exit 1; \
+		fi; \
+		grep -q "^FAIL $$item" $(BUILD)/bad/$$case.log || { echo "$$case: no failure of $$item"; exit 1; }; \
+		echo "$$case: fails $$item as it should"; \
+	done
+
+# the flow's own check reads the final DEF with OpenROAD and the router's reports, and spares what signoff/pending lists
+CHECK_FLOW = $(OPENROAD) -no_splash -exit scripts/check_flow.tcl
+CHECK_FLOW_INPUTS := $(BUILD)/6_final.def $(BUILD)/reports/5_route_drc.rpt $(BUILD)/reports/6_final_slack.rpt \
+	$(BUILD)/reports/6_final_wiring.rpt signoff/pending
+
+flow-check: $(CHECK_FLOW_INPUTS)
+	CHECK_DEF=$(BUILD)/6_final.def CHECK_REPORTS=$(BUILD)/reports \
+		$(CHECK_FLOW) > $(BUILD)/logs/check_flow.log 2>&1; status=$$?; \
+		grep '^FAIL\|^OPEN\|^NOTE\|passed,\|^Error' $(BUILD)/logs/check_flow.log; exit $$status
+
+# each case damages a copy of the final layout and must fail the item that it names
+flow-check-bad: $(CHECK_FLOW_INPUTS)
+	mkdir -p $(BUILD)/bad
+	for recipe in tests/cases/flow_*.sed; do \
+		case=$$(basename $$recipe .sed); \
+		item=$$(sed -n 's/^# fails: //p' $$recipe); \
+		sed -f $$recipe $(BUILD)/6_final.def > $(BUILD)/bad/$$case.def; \
+		if CHECK_DEF=$(BUILD)/bad/$$case.def CHECK_REPORTS=$(BUILD)/reports \
+			$(CHECK_FLOW) > $(BUILD)/bad/$$case.log 2>&1; then \
 			echo "$$case: the check passed a damaged layout"; exit 1; \
 		fi; \
 		grep -q "^FAIL $$item" $(BUILD)/bad/$$case.log || { echo "$$case: no failure of $$item"; exit 1; }; \
