@@ -1,0 +1,277 @@
+source flow/settings.tcl
+set start_db $result_dir/3_place.odb
+set tree_built 0
+source flow/corners.tcl
+source flow/timing_reports.tcl
+set_thread_count $thread_count
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# tree
+set clock_buffer BUFx12_ASAP7_75t_L
+set tree_options {}
+
+# SRAM clock pins leave the clock while the tree is built
+# the tree builder would give the macros a tree of their own, clocked far ahead of their registers.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+        lappend srams $inst
+        [$inst findITerm clk] disconnect
+    }
+}
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+run_hook cts
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] {*}$tree_options
+estimate_parasitics -placement
+
+# SRAM clock taps
+# the SRAM pin should see the edge this much ahead of its registers, at the fast corner
+set sram_lead_low 15.0
+set sram_lead_high 30.0
+set sram_lead_aim 22.0
+set sram_tap_reach 80.0
+set sram_tap_tries 6
+set sram_taps_per_net 2
+set sram_buffer_delay 35.0
+set sram_buffer_offset 5.0
+set sram_slower_buffers {BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+# slow corner slew at the SRAM pin, about 50 ps at the typical corner
+set sram_slew_limit 75.0
+
+# ungated nets of the core clock, from its port through the tree's buffers alone
+set ungated {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    lappend ungated $net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [[$inst getMaster] getName] eq $clock_buffer} {
+            lappend frontier [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
+proc center {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ungated nets within reach of an SRAM clock pin, each with its pin nearest the SRAM
+# a net takes few SRAM buffers, because each one adds its stub of wire to the net and delays the others.
+proc tap_candidates {sram buffer reach} {
+    global ungated dbu sram_taps_per_net
+    lassign [center [[$sram findITerm clk] getBBox]] pin_x pin_y
+    set candidates {}
+    foreach net $ungated {
+        set nearest {}
+        set taps 0
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst eq $buffer} {
+                continue
+            }
+            if {[string match sram_clock_* [$inst getName]]} {
+                incr taps
+            }
+            lassign [center [$inst getBBox]] x y
+            set distance [expr {double(abs($x - $pin_x) + abs($y - $pin_y)) / $dbu}]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $iterm]
+            }
+        }
+        if {$nearest ne "" && [lindex $nearest 0] <= $reach && $taps < $sram_taps_per_net} {
+            lappend candidates [list $net {*}$nearest]
+        }
+    }
+    if {[llength $candidates] == 0} {
+        error "cts: no ungated clock net within $reach um of [$sram getName]"
+    }
+    return $candidates
+}
+
+# a short lead costs hold, a long one only setup into the SRAM, which a weaker buffer can win back
+proc lead_miss {lead} {
+    global sram_lead_aim sram_lead_low
+    return [expr {$lead < $sram_lead_low ? 3.0 * ($sram_lead_aim - $lead) : abs($lead - $sram_lead_aim)}]
+}
+
+proc sram_lead {sram} {
+    return [expr {[register_arrival $sram fast] - [clock_arrival [pin_name [$sram findITerm clk]] fast]}]
+}
+
+# each SRAM clock pin gets a buffer of its own beside the pin, fed from the tree ahead of its registers' leaf buffers
+# hung straight on a net of the tree, the 25 fF pin would slow every register below that net. the lead is judged at
+# the fast corner, where the SRAM inputs' 50 ps of hold binds. taps are tried again with the measured delay of the
+# buffer and its wires until the lead lies in the window, and the best try is kept.
+proc hang_sram {sram buffer_name} {
+    global db dbu clock_buffer sram_buffer_offset sram_buffer_delay sram_tap_reach sram_tap_tries sram_lead_low
+    global sram_lead_high sram_slower_buffers sram_slew_limit
+    set pin [$sram findITerm clk]
+    set buffer ""
+    if {[$pin getNet] ne "NULL"} {
+        set buffer [[driver_of [$pin getNet]] getInst]
+        $buffer swapMaster [$db findMaster $clock_buffer]
+    }
+    set registers [register_arrival $sram fast]
+    set delay $sram_buffer_delay
+    set tried {}
+    set kept {}
+    # where the tree near the SRAM holds only its last levels, the reach doubles once
+    foreach reach [list $sram_tap_reach [expr {2 * $sram_tap_reach}]] {
+        for {set try 0} {$try < $sram_tap_tries} {incr try} {
+            set best {}
+            foreach candidate [tap_candidates $sram $buffer $reach] {
+                lassign $candidate net distance iterm
+                if {[dict exists $tried $net]} {
+                    continue
+                }
+                set score [expr {[lead_miss [expr {$registers - [clock_arrival [pin_name $iterm] fast] - $delay}]] + 0.2 * $distance}]
+                if {$best eq "" || $score < [lindex $best 0]} {
+                    set best [list $score $net $iterm]
+                }
+            }
+            if {$best eq ""} {
+                break
+            }
+            lassign $best score net iterm
+            if {$buffer eq ""} {
+                lassign [center [$pin getBBox]] pin_x pin_y
+                set macro_box [$sram getBBox]
+                set side [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
+                $pin connect $net
+                insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [pin_name $pin]] \
+                    -buffer_name $buffer_name -net_name $buffer_name \
+                    -location [list [expr {double($pin_x) / $dbu + $side * $sram_buffer_offset}] [expr {double($pin_y) / $dbu - 1.0}]]
+                set buffer [[driver_of [$pin getNet]] getInst]
+            } else {
+                [$buffer findITerm A] disconnect
+                [$buffer findITerm A] connect $net
+            }
+            estimate_parasitics -placement
+            set arrival [clock_arrival [pin_name $pin] fast]
+            set lead [expr {$registers - $arrival}]
+            set delay [expr {$arrival - [clock_arrival [pin_name $iterm] fast]}]
+            dict set tried $net $lead
+            if {$kept eq "" || [lead_miss $lead] < [lead_miss [lindex $kept 1]]} {
+                set kept [list $net $lead]
+            }
+            if {$lead >= $sram_lead_low && $lead <= $sram_lead_high} {
+                break
+            }
+        }
+        if {[lindex $kept 1] >= $sram_lead_low} {
+            break
+        }
+    }
+    if {[lindex $kept 0] ne $net} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [lindex $kept 0]
+    }
+
+    # where the tree's stages leave too much lead, a weaker buffer takes some back
+    if {[lindex $kept 1] > $sram_lead_high} {
+        set kept [list $clock_buffer [lindex $kept 1]]
+        foreach cell $sram_slower_buffers {
+            $buffer swapMaster [$db findMaster $cell]
+            estimate_parasitics -placement
+            set lead [expr {$registers - [clock_arrival [pin_name $pin] fast]}]
+            set slew [get_property [get_pins [pin_name $pin]] slew_max_rise]
+            if {$slew <= $sram_slew_limit && [lead_miss $lead] < [lead_miss [lindex $kept 1]]} {
+                set kept [list $cell $lead]
+            }
+        }
+        $buffer swapMaster [$db findMaster [lindex $kept 0]]
+    }
+    estimate_parasitics -placement
+}
+
+# the SRAMs with the fewest ungated nets near them choose first, since a net takes only a few taps
+set index 0
+set order [lmap sram $srams {list [llength [tap_candidates $sram "" $sram_tap_reach]] $sram}]
+foreach entry [lsort -integer -index 0 $order] {
+    hang_sram [lindex $entry 1] sram_clock_$index
+    incr index
+}
+
+# the later taps move the earlier ones a little, so those out of the window are chosen again
+foreach sram $srams {
+    set lead [sram_lead $sram]
+    if {$lead < $sram_lead_low || $lead > $sram_lead_high} {
+        hang_sram $sram ""
+    }
+}
+detailed_placement
+
+# constraints again, with port delays counted from the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# port buffers
+# an input that meets logic straight from its pin, not a buffer or an inverter, gets a buffer of its own, which the
+# repairs must leave in place
+set port_buffer BUFx2_ASAP7_75t_L
+set index 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk tod_clk}} {
+        continue
+    }
+    set logic 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    lassign [center [$bterm getBBox]] x y
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+        -buffer_name port_buffer_$index -net_name port_buffer_$index \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set_dont_touch [get_cells [string map {\\ {}} [[[lindex [[$bterm getNet] getITerms] 0] getInst] getName]]]
+    incr index
+}
+puts "cts: $index input ports buffered"
+
+# repair at the slow and fast corners
+# the hold margin covers the step from estimated to extracted wires. scan shift paths take most of the hold cells,
+# because neighbours on a chain often hang on different leaf buffers and the 5% derates count on each branch.
+# scan_en leaves its case analysis for the design repair, or the slew of its tree would go unseen.
+set hold_margin 3.0
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# reports
+estimate_parasitics -placement
+file mkdir $result_dir/reports
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+foreach corner {slow typical fast} {
+    report_checks -scenes $corner -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+        > $result_dir/reports/4_cts_setup_$corner.rpt
+    report_checks -scenes $corner -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+        > $result_dir/reports/4_cts_hold_$corner.rpt
+}
+report_corner_slack $result_dir/reports/4_cts_slack.rpt
+report_sram_clocks $result_dir/reports/4_cts_sram_clocks.rpt
+report_clock_spread $result_dir/reports/4_cts_clocks.rpt
+run_hook cts_reports
+
+write_db $result_dir/4_cts.odb
+write_def $result_dir/4_cts.def
