@@ -1,0 +1,31 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. Setup is the worst slack at the slow corner and hold the worst at the fast corner, both in ps. TNS was 0 wherever setup was met. The records give the failing paths or report lines, the diagnosis and the fix.
+
+=== ============================================== ========= =========== ====== ===== ====== ======== ===== ========= ==================
+Run What changed                                   RTL       Reached     Setup  TNS   Hold   Overflow DRC   Area, um2 Record
+=== ============================================== ========= =========== ====== ===== ====== ======== ===== ========= ==================
+S1  first synthesis, eight lanes                   b3765da   synthesis   +0.1   0     .      .        .     .         ``synthesis.rst``
+P1  floorplan, grid, scan, placement               b3765da   placement   +35.9  0     .      .        .     46,301    ``placement.rst``
+R1  SRAM clock pins straight on leaf inputs        b3765da   tree        +12.1  0     -12.7  .        .     48,600    ``route.rst``
+R2  own SRAM buffers, 20 ps skew bound             b3765da   tree        +17.9  0     +5.3   .        .     48,320    ``route.rst``
+R3  first route                                    b3765da   global      +19.1  0     +5.6   0        .     .         ``route.rst``
+R4  M4 tracks per half of the die                  b3765da   routed      +13.1  0     -1.1   0        20    48,704    ``route.rst``
+R5  repair on extracted wires                      b3765da   GDS         +24.4  0     +5.0   0        20    48,994    ``route.rst``
+R6  port buffers, scan_en free in design repair    b3765da   GDS         +14.1  0     +3.5   0        20    48,538    ``route.rst``
+R7  SRAM taps chosen by measured arrival           b3765da   GDS         +6.6   0     +4.8   0        20    48,867    ``route.rst``
+=== ============================================== ========= =========== ====== ===== ====== ======== ===== ========= ==================
+
+The RTL column names the commit whose RTL the netlist was synthesized from. The first placement and the first two tree runs used a netlist of the same units before the last walker edit. Synthesis slack is the tool's own estimate, which spends spare time on area.
+
+Function runs of the sign-off command:
+
+====================================== ============================================================ ============================
+Run                                    Result                                                       Record
+====================================== ============================================================ ============================
+bench, first try                       10 of 12 runs passed (core reset and span limit failed)      ``checks.rst`` was not yet
+bench, mutants, coverage               12 of 12 runs, coverage passed, mutants 24 of 30 and 18 of   this table
+                                       20 in control
+mutants after the model cases          25 of 30 (83%, 85% needed), 19 of 20 in control              ``signoff/pending``
+====================================== ============================================================ ============================
