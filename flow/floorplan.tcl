@@ -59,16 +59,18 @@ set macro_height [expr {double([$macro getHeight]) / $dbu}]
 set strip_scale [expr {($core_width - 10 * $macro_width) / ($west_strip + 8 * $lane_strip + $east_band)}]
 set walker_width [expr {$west_strip * $strip_scale}]
 set lane_width [expr {$lane_strip * $strip_scale}]
-set spine_height [expr {$core_height - 4 * $macro_height}]
+set spine_height [expr {$core_height - 4 * $macro_height - 2 * $macro_pair_gap}]
 puts [format "floorplan: west band %.2f um, lane slice %.2f um, east band %.2f um, spine %.2f um" \
     [expr {2 * $macro_width + $walker_width}] [expr {$macro_width + $lane_width}] \
     [expr {$east_band * $strip_scale}] $spine_height]
 
 # bottom edge of each row of macros, north edge first
+# the inner macro of each pair stands two M4 pitches off the outer one: the outer macro's M4 blockage counts as
+# wide metal, and the lowest read pin of the macro above it would otherwise sit 48 nm from it against 72 nm of spacing
 set macro_rows [list \
     [expr {$core_y1 - $macro_height}] \
-    [expr {$core_y1 - 2 * $macro_height}] \
-    [expr {$core_y0 + $macro_height}] \
+    [expr {$core_y1 - 2 * $macro_height - $macro_pair_gap}] \
+    [expr {$core_y0 + $macro_height + $macro_pair_gap}] \
     $core_y0]
 
 set columns {}

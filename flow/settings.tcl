@@ -19,6 +19,7 @@ set core_margin 1.08
 set macro_master fakeram_256x64
 set macro_halo 2.0
 set macro_pin_halo 4.0
+set macro_pair_gap 0.096
 # free strips between macro columns at the planned 345 um, scaled to the core
 set west_strip 14.56
 set lane_strip 16.28

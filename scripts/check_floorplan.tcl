@@ -149,21 +149,27 @@ dict for {x members} $columns {
             lappend south [list [$box yMin] [$box yMax] $inst]
         }
     }
+    # the inner macro of a pair may stand off the outer one by the pair gap of the floorplan
+    set gap [expr {round(0.096 * [$block getDbUnitsPerMicron])}]
     set edge [$core yMax]
+    set first 1
     foreach entry [lsort -integer -decreasing -index 0 $north] {
         lassign $entry top bottom inst
-        if {$top != $edge} {
+        if {$top != $edge && ($first || $top != $edge - $gap)} {
             lappend loose [plain [$inst getName]]
         }
         set edge $bottom
+        set first 0
     }
     set edge [$core yMin]
+    set first 1
     foreach entry [lsort -integer -index 0 $south] {
         lassign $entry bottom top inst
-        if {$bottom != $edge} {
+        if {$bottom != $edge && ($first || $bottom != $edge + $gap)} {
             lappend loose [plain [$inst getName]]
         }
         set edge $top
+        set first 0
     }
 }
 judge "macros flush with core edges" [expr {[llength $loose] == 0}] \
