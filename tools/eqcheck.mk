@@ -43,7 +43,7 @@ equivalence: $(EQUIVALENCE_NETLIST) $(BUILD)/1_synth.v
 	$(GATESYN) ref --top ips $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --remove-port scan_out \
 		--findings $(EQUIVALENCE_DIR)/ref.findings -o $(EQUIVALENCE_DIR)/in/ref.v $(SYNTH_RTL) > $(EQUIVALENCE_DIR)/ref.log 2>&1 \
 		|| { tail -20 $(EQUIVALENCE_DIR)/ref.log; exit 1; }
-	perl -0pe 's/,\s*scan_out(\s*\);)/$$1/; s/^(\s*)output(\s*\[15:0\])?\s*scan_out;/$$1wire$$2 scan_out;/m' \
+	perl -0pe 's/\n\s*scan_out,//; s/,\s*scan_out(\s*\);)/$$1/; s/^(\s*)output(\s*\[15:0\])?\s*scan_out;/$$1wire$$2 scan_out;/m' \
 		$(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_DIR)/in/net.v
 	cp -r $(BUILD)/synth_stages $(EQUIVALENCE_DIR)/in/stages
 	printf '%s\n' "$$EQUIVALENCE_JOB" > $(EQUIVALENCE_DIR)/job.yaml
