@@ -24,8 +24,17 @@ Function runs of the sign-off command:
 ====================================== ============================================================ ============================
 Run                                    Result                                                       Record
 ====================================== ============================================================ ============================
-bench, first try                       10 of 12 runs passed (core reset and span limit failed)      ``checks.rst`` was not yet
+bench, first try                       10 of 12 runs passed (core reset and span limit failed)      this table
 bench, mutants, coverage               12 of 12 runs, coverage passed, mutants 24 of 30 and 18 of   this table
                                        20 in control
 mutants after the model cases          25 of 30 (83%, 85% needed), 19 of 20 in control              ``signoff/pending``
 ====================================== ============================================================ ============================
+
+Whole sign-off runs:
+
+=== ===================================================== =========================================== =================
+Run What it read                                          Verdict                                     Record
+=== ===================================================== =========================================== =================
+W1  layout of ``ae356bc``, RTL of ``b3765da``             FAIL: 25 passed; mutants, crossings, drc,   ``signoff_1.rst``
+                                                          record failed
+=== ===================================================== =========================================== =================

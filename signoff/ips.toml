@@ -27,8 +27,8 @@ reason = "outside resets, each taken through a two-stage synchronizer in every d
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["tod_gray", "u_tod.*"]
-reason = "time-of-day Gray count, its flag and the reset request and acknowledge, each bit through two stages"
+from = ["u_tod.*"]
+reason = "time-of-day Gray count captured on tod_clk, its flag, watchdog toggle and acknowledge into clk, and the reset request into tod_clk, each bit through two stages"
 
 [[timing.port]]
 name = "upd_*"
