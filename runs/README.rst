@@ -17,7 +17,7 @@ R6  port buffers, scan_en free in design repair    b3765da   GDS         +14.1  
 R7  SRAM taps chosen by measured arrival           b3765da   GDS         +6.6   0     +4.8   0        20    48,867    ``route.rst``
 === ============================================== ========= =========== ====== ===== ====== ======== ===== ========= ==================
 
-The RTL column names the commit whose RTL the netlist was synthesized from. The first placement and the first two tree runs used a netlist of the same units before the last walker edit. Synthesis slack is the tool's own estimate, which spends spare time on area.
+RTL freeze: the RTL is frozen at commit ``b3765da``, after the first whole sign-off run called for no RTL change. The RTL column names the commit whose RTL the netlist was synthesized from. The first placement and the first two tree runs used a netlist of the same units before the last walker edit. Synthesis slack is the tool's own estimate, which spends spare time on area.
 
 Function runs of the sign-off command:
 
