@@ -7,7 +7,7 @@ all: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
 include tools/synth.mk
 include tools/layout.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include checks/checks.mk
 include model/model.mk
 

@@ -1,7 +1,7 @@
 Clock tree and route runs
 ========================
 
-The block was taken from its placed layout to a routed DEF, netlist and GDS with ``make cts route final`` at 8 threads. The figures below are those of the netlist synthesized at 03:30 (85,900 cells, 30,895 registers), which ``make flow-check`` rebuilt from the RTL on its way. The earlier runs used the netlist of the placement run. Timing is laypnr's, at the slow, typical and fast corners with 5% derates, on estimated wires up to global route and on extracted wires after detailed route. The tree stage takes under two minutes and the route stage about three, detailed routing included.
+The block was taken from its placed layout to a routed DEF, netlist and GDS with ``make cts route final`` at 8 threads. The figures below are those of the netlist synthesized at 03:30 (85,900 cells, 30,895 registers), which ``make flow-check`` rebuilt from the RTL on its way. The earlier runs used the netlist of the placement run. Timing is the place and route tool's, at the slow, typical and fast corners with 5% derates, on estimated wires up to global route and on extracted wires after detailed route. The tree stage takes under two minutes and the route stage about three, detailed routing included.
 
 =================== ========== ========== =========== ========== ====== ======== ============ =========
 Stage               Setup WNS  Setup TNS  Hold WNS    Overflow   DRC    Cells    Area, um2    Use
@@ -33,7 +33,7 @@ Setup (slow corner) and hold (fast corner) are in ps, and TNS was 0 wherever set
 Clock trees
 -----------
 
-``clk`` has one tree of BUFx12 with estimates on M5 wire, 1,799 buffers eight to twelve deep for the 30,895 registers and 797 clock gates. The tree is bounded to 20 ps of skew, because laypnr otherwise spends skew on setup and leaves registers near the ports up to 34 ps from the mean arrival. ``tod_clk`` gets five buffers for its 41 registers, and each SRAM one more (below). The SDC is read again once the tree stands, so the port delays count from the mean arrival.
+``clk`` has one tree of BUFx12 with estimates on M5 wire, 1,799 buffers eight to twelve deep for the 30,895 registers and 797 clock gates. The tree is bounded to 20 ps of skew, because the tree builder otherwise spends skew on setup and leaves registers near the ports up to 34 ps from the mean arrival. ``tod_clk`` gets five buffers for its 41 registers, and each SRAM one more (below). The SDC is read again once the tree stands, so the port delays count from the mean arrival.
 
 ================================= ========= ========= =========
 Clock figure (routed, extracted)  Slow      Typical   Fast
@@ -75,7 +75,7 @@ A 25 fF pin straight on a leaf input slows every register below it. With a buffe
 Hold
 ----
 
-Hold is repaired at every corner with margins of 3 ps after the tree, 2 ps on global routes and 2 ps on extracted wires. The routed repair is laypnr's own, because extraction read hold up to 7 ps worse than the estimates on short scan hops (-1.1 ps at the fast corner in the run without it). The block carries 24,922 hold buffers, 21% of its cells:
+Hold is repaired at every corner with margins of 3 ps after the tree, 2 ps on global routes and 2 ps on extracted wires. The routed repair is the place and route tool's own, because extraction read hold up to 7 ps worse than the estimates on short scan hops (-1.1 ps at the fast corner in the run without it). The block carries 24,922 hold buffers, 21% of its cells:
 
 ==================================== ========
 Hold buffers ending at               Buffers
