@@ -113,6 +113,7 @@ if {$antenna_faults > 0} {
 }
 
 source flow/rail_vias.tcl
+source flow/v0_keepouts.tcl
 
 # detailed route
 run_hook detailed_route
