@@ -2,7 +2,7 @@ BUILD   := build/ips
 SIGNOFF := signoff run signoff/ips.toml
 SIGNOFF_ECO := signoff run signoff/ips_eco.toml
 
-.PHONY: all lint bench mutants coverage early ci ci-function ci-layout ci-checks ci-eco signoff model picture clean
+.PHONY: all lint bench mutants coverage early ci ci-function ci-layout ci-checks ci-eco signoff release model picture clean
 
 all: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
@@ -40,6 +40,11 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v
 	$(MAKE) ci-eco
 	$(SIGNOFF_ECO)
 	$(MAKE) handoff handoff-eco check-handoff check-handoff-eco check-handoff-bad
+
+# the same as signoff, under the release bars (nothing may be open), with both levels' figures written to
+# runs/signoff.csv
+release:
+	$(MAKE) signoff SIGNOFF="$(SIGNOFF) --release --record" SIGNOFF_ECO="$(SIGNOFF_ECO) --release --record"
 
 # what CI runs on every landing, in this order
 ci: ci-function ci-layout ci-checks ci-eco
