@@ -41,10 +41,10 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v
 	$(SIGNOFF_ECO)
 	$(MAKE) handoff handoff-eco check-handoff check-handoff-eco check-handoff-bad
 
-# the same as signoff, under the release bars (nothing may be open), with both levels' figures written to
-# runs/signoff.csv
+# the same as signoff, under the release bars: nothing may be open, and the figures must lie within the bars of
+# the committed runs/signoff.csv, which the sign-off command writes only in a run of its own (--record)
 release:
-	$(MAKE) signoff SIGNOFF="$(SIGNOFF) --release --record" SIGNOFF_ECO="$(SIGNOFF_ECO) --release --record"
+	$(MAKE) signoff SIGNOFF="$(SIGNOFF) --release" SIGNOFF_ECO="$(SIGNOFF_ECO) --release"
 
 # what CI runs on every landing, in this order
 ci: ci-function ci-layout ci-checks ci-eco
