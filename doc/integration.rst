@@ -130,14 +130,14 @@ M9    1.6 um at 21.6 um, vertical         supply pins
 
 Each M1 rail meets the M5 straps through via stacks; where a cell's own V1 cut stands too near, the rail's via there is taken out, but every rail keeps at least one. M5 reaches M8 through via stacks of one cut column and at most three rows, whose M7 pads stand on free tracks, and M8 reaches M9 at a cut pitch of 0.114 um. ``VDD`` and ``VSS`` have 16 M9 pins each, 1.6 um wide, from y = 1.071 to 214.659 um. The ``VSS`` pins start at x = 2.28 um and the ``VDD`` pins at x = 13.08 um, each at a pitch of 21.6 um.
 
-The block takes the whole 3% static IR-drop limit within itself, with each SRAM drawing 1.4 mW, so the chip must feed every M9 pin with no drop of its own. IR drop of the chip's grid adds to the block's, so a chip that shares the limit must tighten the block's share, and the block must then be signed off again against it. The whole sign-off run of the layout of commit ``030237f`` measured a static drop of 2.16% (15.1 mV) on the sustained workload, with both supplies fed at their 16 M9 pins each.
+The block takes the whole 3% static IR-drop limit within itself, with each SRAM drawing 1.4 mW, so the chip must feed every M9 pin with no drop of its own. IR drop of the chip's grid adds to the block's, so a chip that shares the limit must tighten the block's share, and the block must then be signed off again against it. The whole sign-off run of release 1.0 (commit ``020412b``, run W4) measured a static drop of 2.16% (15.1 mV) on the sustained workload, with both supplies fed at their 16 M9 pins each; on the ECO after the kit update (run W5) it read 2.17% (15.2 mV).
 
 Power
 -----
 
-On the sustained workload of the testbench (``test=workload``), the whole sign-off run of the layout of commit ``030237f`` gave 217.1 mW at the typical corner, of which 187.8 mW is in the SRAMs, 11.7 mW in the clock network and 5.4 mW leakage. The figure is an estimate, because the SRAM has a typical view only and its power is the stated 1.4 mW.
+On the sustained workload of the testbench (``test=workload``), the whole sign-off run of release 1.0 (commit ``020412b``, run W4) gave 217.1 mW at the typical corner, of which 187.8 mW is in the SRAMs, 11.7 mW in the clock network and 5.4 mW leakage. The figure is an estimate, because the SRAM has a typical view only and its power is the stated 1.4 mW.
 
 Sign-off
 --------
 
-Neither level is signed off. The whole run of ``signoff/ips.toml`` on the layout of commit ``030237f`` passed 27 checks, with DRC open on two V0.M1.AUX.3 markers (``signoff/pending``); the whole run of ``signoff/ips_eco.toml`` on the ECO of that layout (updated kit) passed 28 checks, with DRC open on the same two markers, and setup +25.8 ps at SS_update, hold +5.8 ps at FF_update, static drop 2.17%. The targets table of the README gives each figure with its run and commit. Views built from these layouts carry the same open item.
+Both levels are signed off at release 1.0, commit ``020412b``. In a fresh clone of that commit, ``make signoff`` under the release bars gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W4: setup +24.6 ps at SS, hold +5.5 ps at FF, static drop 2.16%) and for ``signoff/ips_eco.toml`` on the ECO of that layout with the updated kit (run W5: setup +24.6 ps at SS_update, hold +5.8 ps at FF_update, static drop 2.17%), and built the hand-off views of both levels, whose checks passed. The targets table of the README gives each figure with its run and commit.

@@ -19,9 +19,11 @@ L1  grid stacks, rail vias, chains in leaf order   b3765da   GDS         +10.2  
 L2  repair keeps logic and pin order               b3765da   GDS         +10.3  0     +5.6   0        .     .         ``closure.rst``
 L3  scan-out cut, each rail keeps a via            b3765da   GDS         +1.1   0     +5.7   0        2     47,532    ``closure.rst``
 E2  ECO on L3 with the updated kit                 b3765da   GDS         +21.2  0     +6.1   0        .     .         ``eco.rst``
+L4  V0 keep-outs, 12 ps routed setup margin        b3765da   GDS         +13.1  0     +5.8   0        0     47,531    ``closure.rst``
+E3  ECO on L4 with the updated kit                 b3765da   GDS         +15.4  0     +6.2   0        .     .         ``eco.rst``
 === ============================================== ========= =========== ====== ===== ====== ======== ===== ========= ==================
 
-Commits of the scripts behind each flow run: S1 and P1 ``90e8643``; R1 to R6 were steps of the tree and route scripts that were not committed one by one, and their end state, R7, is ``0f569a8``; L1 ``25770fb``; L2 ``d42866b``; L3 ``030237f``; E1 the ECO scripts of ``9e2c14f`` on a copy of the layout of ``ae356bc``; E2 the ECO stage as CI runs it at ``a3522f1``, on L3. Whole runs: W1 by commit ``1cdcbfa`` on the layout of ``ae356bc``; W2 on L3, recorded in ``829cf12``; W3 on E2, recorded in ``35b507f``.
+Commits of the scripts behind each flow run: S1 and P1 ``90e8643``; R1 to R6 were steps of the tree and route scripts that were not committed one by one, and their end state, R7, is ``0f569a8``; L1 ``25770fb``; L2 ``d42866b``; L3 ``030237f``; L4 ``e161b55`` (the keep-outs of ``3e26896`` and the routed setup margin), the same layout rebuilt from a fresh clone of ``020412b``; E1 the ECO scripts of ``9e2c14f`` on a copy of the layout of ``ae356bc``; E2 the ECO stage as CI runs it at ``a3522f1``, on L3; E3 the ECO stage of ``make signoff`` in the fresh clone of ``020412b``, on L4. Whole runs: W1 by commit ``1cdcbfa`` on the layout of ``ae356bc``; W2 on L3, recorded in ``829cf12``; W3 on E2, recorded in ``35b507f``; W4 and W5 under the release bars in the ``make signoff`` of the fresh clone of ``020412b``, on L4 and E3.
 
 RTL freeze: the RTL is frozen at commit ``b3765da``, after the first whole sign-off run called for no RTL change. The RTL column names the commit whose RTL the netlist was synthesized from. The first placement and the first two tree runs used a netlist of the same units before the last walker edit. Synthesis slack is the tool's own estimate, which spends spare time on area.
 
@@ -37,7 +39,7 @@ mutants after the model cases          25 of 30 (83%, 85% needed), 19 of 20 in c
 mutants after the walker and tod tests 28 of 30, 20 of 20 in control                                ``checks.rst``
 ====================================== ============================================================ ============================
 
-The first two function runs were made on the testbench between commits ``d6f9476`` and ``c81a96c``; which commit of that span each read was not recorded. The third read ``c81a96c`` and the fourth ``6bf82dc``; the whole runs W2 and W3 below repeat 28 of 30 and 20 of 20.
+The first two function runs were made on the testbench between commits ``d6f9476`` and ``c81a96c``; which commit of that span each read was not recorded. The third read ``c81a96c`` and the fourth ``6bf82dc``; the whole runs W2, W3 and W4 below repeat 28 of 30 and 20 of 20.
 
 Whole sign-off runs:
 
@@ -51,4 +53,8 @@ W2  layout L3 of ``030237f``, ``--record``                FAIL: 27 passed; drc o
                                                           row (removed in ``829cf12``)
 W3  ECO E2 on L3, ``signoff/ips_eco.toml``, ``--record``  OPEN: 28 passed; drc open (the same two     ``eco.rst``
                                                           V0.M1.AUX.3 markers)
+W4  layout L4, ``make signoff`` in a fresh clone of       PASS under ``--release``: 29 passed, 5 not  ``closure.rst``
+    ``020412b``, ``--release``                            applicable
+W5  ECO E3 on L4, ``signoff/ips_eco.toml``,               PASS under ``--release``: 30 passed, 4 not  ``eco.rst``
+    ``--release``                                         applicable
 === ===================================================== =========================================== =================

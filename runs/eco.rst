@@ -3,6 +3,63 @@ ECO after the kit update
 
 The ECO takes the routed block onto the updated kit without resynthesis. ``make eco`` runs ``flow/eco.tcl`` on the start's ``5_route.odb`` with the Liberty, layer RC and extraction rules of ``build/kit``, repairs the routed layout, routes the changed nets again and writes ``7_eco.odb``, ``7_eco.def``, ``7_eco.v`` and ``7_eco.gds``. CI runs it (``make ci-eco``) on the layout that its own flow has just routed.
 
+E3: the ECO on the signed-off layout
+------------------------------------
+
+E3 is the ECO stage of ``make signoff`` in a fresh clone of commit ``020412b`` (release 1.0), on the layout L4 that
+the same run built and signed off (W4 in ``closure.rst``), at 8 threads. The cells of its database carry the route
+stage's M1 keep-outs beside the pins' V0 cuts, so the ECO's routing keeps to them too. A run of ``make ci-eco`` on the
+same layout in the working tree gave the same figures.
+
+======================================== ===================== =====================
+Figure                                   Start (L4)            ECO
+======================================== ===================== =====================
+withdrawn cells (186 masters)            0                     0
+SLVT share of instances (taps, fill out) 7.02% (7,193 of       7.04% (7,211 of
+                                         102,468)              102,469)
+sequential cells in SLVT                 0 of 31,733           0 of 31,733
+cells added / resized / removed          .                     1 / 41 / 0
+======================================== ===================== =====================
+
+The 41 resized cells are 16 drives up, 4 down and 21 threshold voltage swaps (``RSZ-0051``); the added cell is a
+repair buffer. As in E2, the start holds no withdrawn cell.
+
+====================== ======================== ======================== ========================
+Corner                 Start, old kit           Start, new kit           ECO, new kit
+====================== ======================== ======================== ========================
+slow (setup / hold)    +13.1 / +23.3 ps         -3.0 / +24.0 ps          +15.4 / +24.0 ps
+typical                +144.9 / +14.2 ps        +141.4 / +14.8 ps        +141.4 / +14.8 ps
+fast                   +198.7 / +5.8 ps         +196.1 / +6.2 ps         +196.1 / +6.2 ps
+====================== ======================== ======================== ========================
+
+Flow figures, functional mode, extracted wires. The update cost the slow corner 16.1 ps of setup. The late ends were
+again the sequencer's output register (``imp_data[9]``, ``[92]``, ``[16]``, ``[5]``) behind the FIFO heads, and the
+walker's bank 2 to lane 4 word (+1.6 ps, one net of 87 um). 15 ends lay within 20 ps, with 31 nets over 40 um on
+their paths; the ECO gave those nets M6 and M7, routed 74 nets again (72 had wires), and left no router violation
+and no wiring fault.
+
+================ ======= ========= ============ ==================== ====================
+Bus              Nets    Wire, um  On M6, M7    Worst setup, start   Worst setup, ECO
+                                                (new kit)
+================ ======= ========= ============ ==================== ====================
+write            815     30,224    37%          +175.0 ps            +174.6 ps
+distribution     1,865   39,817    25%          +1.6 ps              +17.9 ps
+================ ======= ========= ============ ==================== ====================
+
+Whole run W5, ``signoff run signoff/ips_eco.toml --release -j 8`` within the same ``make signoff`` (61 minutes): ``SIGNOFF PASS``. Setup +24.6 ps at SS_update and hold +5.8 ps at FF_update in both modes; static drop 2.17% (15.2 mV); 216.8 mW on the workload (an estimate); 0 DRC markers outside the stock rules; the record check compared with W3's figures in ``runs/signoff.csv`` within its bars.
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 1014 s
+   PASS  slack        36 of 36 items passed, 1464 s
+   PASS  corners      17 of 17 items passed, 1467 s
+   PASS  gatesim      24 of 24 items passed, 2205 s
+   PASS  ir           2 of 2 items passed, 2730 s
+   PASS  drc          3 of 3 items passed, 3281 s
+   PASS  clocks       16 of 16 items passed, 3671 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS ips_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 E2: the ECO on the closed layout
 --------------------------------
 
