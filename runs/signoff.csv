@@ -9,11 +9,11 @@ ips,core_area_um2,72944.8
 ips,die_area_um2,74148.6
 ips,excepted_endpoints,156
 ips,exceptions,18
-ips,hold_slack_ns,0.005399
+ips,hold_slack_ns,0.005456
 ips,max_delays_ns,0.853
 ips,period_ns,0.853
 ips,power_mw,217.12
-ips,setup_slack_ns,0.014532
+ips,setup_slack_ns,0.024601
 ips,synth_cells,85886
 ips,timed_endpoints,131436
 ips,wire_length_um,1.13984e+06
@@ -27,11 +27,11 @@ ips_eco,core_area_um2,72944.8
 ips_eco,die_area_um2,74148.6
 ips_eco,excepted_endpoints,156
 ips_eco,exceptions,18
-ips_eco,hold_slack_ns,0.005776
+ips_eco,hold_slack_ns,0.005842
 ips_eco,max_delays_ns,0.853
 ips_eco,period_ns,0.853
 ips_eco,power_mw,216.828
-ips_eco,setup_slack_ns,0.025758
+ips_eco,setup_slack_ns,0.024565
 ips_eco,synth_cells,85886
 ips_eco,timed_endpoints,131436
 ips_eco,wire_length_um,1.13991e+06
