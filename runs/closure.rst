@@ -176,12 +176,13 @@ Keep-outs                                              Strips    Router result
 above and below arm cuts only, clear of other pins by  3,120     0 violations (with the 12 ps setup margin below)
 wire spacing and a VIA12 pad's overhang, of the rails
 by the line-end keep-out (``3e26896``)
-the same with 4 nm strips (development copy)           3,120     0 violations
+the same with 4 nm strips (``3e26896`` with a 4 nm      3,120     0 violations
+depth, a development copy)
 ====================================================== ========= ==================================================
 
 Where the rules leave no room for a strip, no wire of the net can reach that side of the cut either. The kit deck's
 V0.M1.AUX.3 statement alone, run by KLayout over the whole die as a diagnostic (not one of the project's checks),
-found 3 markers on L3 (the two of W2 and one at (317.31, 52.79) um outside the sampled windows) and 0 on L4 and on
+found 3 markers on L3 (``030237f``; the two of W2 and one at (317.31, 52.79) um outside the sampled windows) and 0 on L4 (``e161b55``) and on
 the 4 nm copy. Sign-off's drc on L4 passed on the sampled windows: ``--only drc`` on ``build/ips`` (the layout that
 the clean clone rebuilt) passed 3 of 3 in 20 minutes, and a second draw (``--seed 2``) passed 3 of 3 on 154 other windows in 28 minutes.
 

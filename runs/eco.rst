@@ -46,7 +46,7 @@ write            815     30,224    37%          +175.0 ps            +174.6 ps
 distribution     1,865   39,817    25%          +1.6 ps              +17.9 ps
 ================ ======= ========= ============ ==================== ====================
 
-Whole run W5, ``signoff run signoff/ips_eco.toml --release -j 8`` within the same ``make signoff`` (61 minutes): ``SIGNOFF PASS``. Setup +24.6 ps at SS_update and hold +5.8 ps at FF_update in both modes; static drop 2.17% (15.2 mV); 216.8 mW on the workload (an estimate); 0 DRC markers outside the stock rules; the record check compared with W3's figures in ``runs/signoff.csv`` within its bars.
+Whole run W5, ``signoff run signoff/ips_eco.toml --release -j 8`` within the same ``make signoff`` at commit ``020412b`` (61 minutes): ``SIGNOFF PASS``. Setup +24.6 ps at SS_update and hold +5.8 ps at FF_update in both modes; static drop 2.17% (15.2 mV); 216.8 mW on the workload (an estimate); 0 DRC markers outside the stock rules; the record check compared with W3's figures in ``runs/signoff.csv`` within its bars.
 
 .. code-block:: text
 
