@@ -191,12 +191,13 @@ module ips_walker #(
             reg  [63:0] word;
 
             ips_sram_256x64 u_sram (
-                .clk        (clk),
-                .enable     (bank_enable[b]),
-                .write      (command_write),
-                .address    (bank_address),
-                .write_data (command_data),
-                .read_data  (read_data)
+                .clk         (clk),
+                .test_enable (test_enable),
+                .enable      (bank_enable[b]),
+                .write       (command_write),
+                .address     (bank_address),
+                .write_data  (command_data),
+                .read_data   (read_data)
             );
 
             ips_clock_gate u_capture_gate (
