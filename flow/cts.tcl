@@ -13,13 +13,20 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_buffer BUFx12_ASAP7_75t_L
 set tree_options {}
 
-# SRAM clock pins leave the clock while the tree is built
-# the tree builder would give the macros a tree of their own, clocked far ahead of their registers.
+# SRAM clock gates leave the clock while the tree is built
+# each SRAM's clock runs through a clock gate of its own; the tree builder would give those gates a tree of their own,
+# clocked far ahead of the SRAM's registers. each gate is hung on the tree afterwards, beside its SRAM's clock pin.
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $macro_master} {
+        set gate [[driver_of [[$inst findITerm clk] getNet]] getInst]
+        if {![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: the clock pin of [$inst getName] is driven by [$gate getName], not by a clock gate"
+        }
         lappend srams $inst
-        [$inst findITerm clk] disconnect
+        dict set sram_gates [$gate getName] $inst
+        [$gate findITerm CLK] disconnect
     }
 }
 
@@ -37,9 +44,11 @@ set sram_lead_aim 22.0
 set sram_tap_reach 80.0
 set sram_tap_tries 6
 set sram_taps_per_net 2
-set sram_buffer_delay 35.0
-set sram_buffer_offset 5.0
-set sram_slower_buffers {BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+set sram_gate_delay 35.0
+set sram_gate_offset 5.0
+# the gate that drives the 25 fF pin, and weaker ones that take back lead where the tree's stages leave too much
+set sram_gate_cell ICGx4_ASAP7_75t_L
+set sram_slower_gates {ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx1_ASAP7_75t_L}
 # slow corner slew at the SRAM pin, about 50 ps at the typical corner
 set sram_slew_limit 75.0
 
@@ -64,8 +73,8 @@ proc center {box} {
 
 # ungated nets within reach of an SRAM clock pin, each with its pin nearest the SRAM
 # a net takes few SRAM buffers, because each one adds its stub of wire to the net and delays the others.
-proc tap_candidates {sram buffer reach} {
-    global ungated dbu sram_taps_per_net
+proc tap_candidates {sram gate reach} {
+    global ungated dbu sram_taps_per_net sram_gates
     lassign [center [[$sram findITerm clk] getBBox]] pin_x pin_y
     set candidates {}
     foreach net $ungated {
@@ -73,10 +82,10 @@ proc tap_candidates {sram buffer reach} {
         set taps 0
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {$inst eq $buffer} {
+            if {$inst eq $gate} {
                 continue
             }
-            if {[string match sram_clock_* [$inst getName]]} {
+            if {[dict exists $sram_gates [$inst getName]]} {
                 incr taps
             }
             lassign [center [$inst getBBox]] x y
@@ -105,28 +114,33 @@ proc sram_lead {sram} {
     return [expr {[register_arrival $sram fast] - [clock_arrival [pin_name [$sram findITerm clk]] fast]}]
 }
 
-# each SRAM clock pin gets a buffer of its own beside the pin, fed from the tree ahead of its registers' leaf buffers
+# each SRAM's clock gate stands beside the SRAM's clock pin, fed from the tree ahead of its registers' leaf buffers
 # hung straight on a net of the tree, the 25 fF pin would slow every register below that net. the lead is judged at
 # the fast corner, where the SRAM inputs' 50 ps of hold binds. taps are tried again with the measured delay of the
-# buffer and its wires until the lead lies in the window, and the best try is kept.
-proc hang_sram {sram buffer_name} {
-    global db dbu clock_buffer sram_buffer_offset sram_buffer_delay sram_tap_reach sram_tap_tries sram_lead_low
-    global sram_lead_high sram_slower_buffers sram_slew_limit
+# gate and its wires until the lead lies in the window, and the best try is kept.
+proc hang_sram {sram} {
+    global db dbu sram_gate_cell sram_gate_offset sram_gate_delay sram_tap_reach sram_tap_tries sram_lead_low
+    global sram_lead_high sram_slower_gates sram_slew_limit
     set pin [$sram findITerm clk]
-    set buffer ""
-    if {[$pin getNet] ne "NULL"} {
-        set buffer [[driver_of [$pin getNet]] getInst]
-        $buffer swapMaster [$db findMaster $clock_buffer]
+    set gate [[driver_of [$pin getNet]] getInst]
+    set clock_pin [$gate findITerm CLK]
+    if {[$clock_pin getNet] eq "NULL"} {
+        $gate swapMaster [$db findMaster $sram_gate_cell]
+        lassign [center [$pin getBBox]] pin_x pin_y
+        set macro_box [$sram getBBox]
+        set side [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
+        $gate setLocation [expr {$pin_x + $side * round($sram_gate_offset * $dbu)}] [expr {$pin_y - $dbu}]
+        $gate setPlacementStatus PLACED
     }
     set registers [register_arrival $sram fast]
-    set delay $sram_buffer_delay
+    set delay $sram_gate_delay
     set tried {}
     set kept {}
     # where the tree near the SRAM holds only its last levels, the reach doubles once
     foreach reach [list $sram_tap_reach [expr {2 * $sram_tap_reach}]] {
         for {set try 0} {$try < $sram_tap_tries} {incr try} {
             set best {}
-            foreach candidate [tap_candidates $sram $buffer $reach] {
+            foreach candidate [tap_candidates $sram $gate $reach] {
                 lassign $candidate net distance iterm
                 if {[dict exists $tried $net]} {
                     continue
@@ -140,19 +154,10 @@ proc hang_sram {sram buffer_name} {
                 break
             }
             lassign $best score net iterm
-            if {$buffer eq ""} {
-                lassign [center [$pin getBBox]] pin_x pin_y
-                set macro_box [$sram getBBox]
-                set side [expr {abs($pin_x - [$macro_box xMin]) < abs($pin_x - [$macro_box xMax]) ? -1 : 1}]
-                $pin connect $net
-                insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [pin_name $pin]] \
-                    -buffer_name $buffer_name -net_name $buffer_name \
-                    -location [list [expr {double($pin_x) / $dbu + $side * $sram_buffer_offset}] [expr {double($pin_y) / $dbu - 1.0}]]
-                set buffer [[driver_of [$pin getNet]] getInst]
-            } else {
-                [$buffer findITerm A] disconnect
-                [$buffer findITerm A] connect $net
+            if {[$clock_pin getNet] ne "NULL"} {
+                $clock_pin disconnect
             }
+            $clock_pin connect $net
             estimate_parasitics -placement
             set arrival [clock_arrival [pin_name $pin] fast]
             set lead [expr {$registers - $arrival}]
@@ -169,16 +174,16 @@ proc hang_sram {sram buffer_name} {
             break
         }
     }
-    if {[lindex $kept 0] ne $net} {
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [lindex $kept 0]
+    if {[lindex $kept 0] ne [$clock_pin getNet]} {
+        $clock_pin disconnect
+        $clock_pin connect [lindex $kept 0]
     }
 
-    # where the tree's stages leave too much lead, a weaker buffer takes some back
+    # where the tree's stages leave too much lead, a weaker gate takes some back
     if {[lindex $kept 1] > $sram_lead_high} {
-        set kept [list $clock_buffer [lindex $kept 1]]
-        foreach cell $sram_slower_buffers {
-            $buffer swapMaster [$db findMaster $cell]
+        set kept [list [[$gate getMaster] getName] [lindex $kept 1]]
+        foreach cell $sram_slower_gates {
+            $gate swapMaster [$db findMaster $cell]
             estimate_parasitics -placement
             set lead [expr {$registers - [clock_arrival [pin_name $pin] fast]}]
             set slew [get_property [get_pins [pin_name $pin]] slew_max_rise]
@@ -186,24 +191,22 @@ proc hang_sram {sram buffer_name} {
                 set kept [list $cell $lead]
             }
         }
-        $buffer swapMaster [$db findMaster [lindex $kept 0]]
+        $gate swapMaster [$db findMaster [lindex $kept 0]]
     }
     estimate_parasitics -placement
 }
 
 # the SRAMs with the fewest ungated nets near them choose first, since a net takes only a few taps
-set index 0
 set order [lmap sram $srams {list [llength [tap_candidates $sram "" $sram_tap_reach]] $sram}]
 foreach entry [lsort -integer -index 0 $order] {
-    hang_sram [lindex $entry 1] sram_clock_$index
-    incr index
+    hang_sram [lindex $entry 1]
 }
 
 # the later taps move the earlier ones a little, so those out of the window are chosen again
 foreach sram $srams {
     set lead [sram_lead $sram]
     if {$lead < $sram_lead_low || $lead > $sram_lead_high} {
-        hang_sram $sram ""
+        hang_sram $sram
     }
 }
 detailed_placement

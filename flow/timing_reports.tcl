@@ -72,7 +72,8 @@ proc register_arrival {sram corner} {
     return [median [lmap inst [sram_registers $sram] {clock_arrival [pin_name [$inst findITerm CLK]] $corner}]]
 }
 
-# lead of each SRAM clock pin over its registers, and its buffer
+# lead of each SRAM clock pin over its registers, the cell that drives the pin, and the setup slack of a clock gate's
+# enable, a full-cycle path into a clock pin ahead of the SRAM's
 proc report_sram_clocks {file_name} {
     set srams {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -81,23 +82,35 @@ proc report_sram_clocks {file_name} {
         }
     }
     set report [open $file_name w]
-    puts $report [format "%-40s %9s %6s %7s %6s  %-20s %s" sram registers slow typical fast buffer "tap net"]
+    puts $report [format "%-40s %9s %6s %7s %6s  %-20s %7s %s" sram registers slow typical fast driver enable "tap net"]
     set leads {}
+    set enables {}
     foreach sram $srams {
         set pin [$sram findITerm clk]
         set lead [lmap corner {slow typical fast} {
             expr {[register_arrival $sram $corner] - [clock_arrival [pin_name $pin] $corner]}
         }]
         lappend leads [lindex $lead 2]
-        set buffer [[driver_of [$pin getNet]] getInst]
-        set tap [[[$buffer findITerm A] getNet] getName]
-        puts $report [format "%-40s %9d %6.1f %7.1f %6.1f  %-20s %s" [string map {\\ {}} [$sram getName]] \
-            [llength [sram_registers $sram]] {*}$lead [[$buffer getMaster] getName] $tap]
+        set driver [[driver_of [$pin getNet]] getInst]
+        set input [$driver findITerm CLK]
+        set enable -
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        } else {
+            set enable [format %.1f [get_property [get_pins [pin_name [$driver findITerm ENA]]] slack_max]]
+            lappend enables $enable
+        }
+        set tap [[$input getNet] getName]
+        puts $report [format "%-40s %9d %6.1f %7.1f %6.1f  %-20s %7s %s" [string map {\\ {}} [$sram getName]] \
+            [llength [sram_registers $sram]] {*}$lead [[$driver getMaster] getName] $enable $tap]
     }
     close $report
     set leads [lsort -real $leads]
     puts [format "sram clocks: lead at the fast corner %.1f to %.1f ps, median %.1f ps" \
         [lindex $leads 0] [lindex $leads end] [median $leads]]
+    if {[llength $enables] > 0} {
+        puts [format "sram clocks: gate enable setup slack %.1f ps at worst" [lindex [lsort -real $enables] 0]]
+    }
 }
 
 # registers on port paths against their clock's mean arrival, and clock pin slew at the typical corner
