@@ -97,6 +97,7 @@ foreach inst [$block getInsts] {
 
 # a rail keeps at least one via: a short rail between macros may meet a single strap, and without its via its cells
 # lose their supply. there the cells beside the via are mirrored, which moves their cuts and keeps their footprint.
+# a new orientation turns the cell about its origin, so its corner is put back.
 set m1 [[ord::get_db_tech] findLayer M1]
 set rails {}
 foreach net_name {VDD VSS} {
@@ -108,7 +109,124 @@ foreach net_name {VDD VSS} {
         }
     }
 }
+# where a mirrored cell still meets the via, the cell moves along its row to the nearest free place that leaves the
+# via clear, in either orientation, or else changes places with the next cell of its row
+proc clears_via {inst sbox} {
+    global removed
+    foreach other [cut_conflicts $inst] {
+        if {$other eq $sbox || ![dict exists $removed $other]} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc move_clear {inst sbox} {
+    global block removed swapped
+    set swapped {}
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_box {}
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        if {[$bounds yMin] == [$box yMin]} {
+            set row_box [list [$bounds xMin] [$bounds xMax]]
+        }
+    }
+    set neighbours {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]
+                && [$other_box xMax] > $x - 40 * $site && [$other_box xMin] < $x + $width + 40 * $site} {
+            lappend neighbours [list [$other_box xMin] [$other_box xMax]]
+        }
+    }
+    set orient [$inst getOrient]
+    foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16 20 -20 25 -25 30 -30} {
+        set new_x [expr {$x + $step * $site}]
+        if {$row_box eq {} || $new_x < [lindex $row_box 0] || $new_x + $width > [lindex $row_box 1]} {
+            continue
+        }
+        set free 1
+        foreach span $neighbours {
+            if {[lindex $span 1] > $new_x && [lindex $span 0] < $new_x + $width} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} {
+            continue
+        }
+        foreach turn [list $orient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]] {
+            $inst setOrient $turn
+            $inst setLocation $new_x $y
+            if {[clears_via $inst $sbox]} {
+                return 1
+            }
+        }
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+
+    # no room: the cell changes places with the next cell of its row, whose own cuts must stay clear too
+    foreach side {left right} {
+        set next {}
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {$other eq $inst || [$other_box yMin] != [$box yMin] || [$other_box yMax] != [$box yMax]} {
+                continue
+            }
+            if {$side eq "left" && [$other_box xMax] <= [$box xMin] && [$other_box xMax] > [$box xMin] - 2 * $site} {
+                set next $other
+            }
+            if {$side eq "right" && [$other_box xMin] >= [$box xMax] && [$other_box xMin] < [$box xMax] + 2 * $site} {
+                set next $other
+            }
+        }
+        if {$next eq {} || [[$next getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set next_box [$next getBBox]
+        set next_location [$next getLocation]
+        set next_width [expr {[$next_box xMax] - [$next_box xMin]}]
+        if {$side eq "left"} {
+            set low [$next_box xMin]
+            set high [$box xMax]
+            $next setLocation [expr {$high - $next_width}] $y
+            set new_x $low
+        } else {
+            set low [$box xMin]
+            set high [$next_box xMax]
+            $next setLocation $low $y
+            set new_x [expr {$high - $width}]
+        }
+        set next_clear 1
+        foreach via [cut_conflicts $next] {
+            if {![dict exists $removed $via]} {
+                set next_clear 0
+            }
+        }
+        if {$next_clear} {
+            foreach turn [list $orient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]] {
+                $inst setOrient $turn
+                $inst setLocation $new_x $y
+                if {[clears_via $inst $sbox]} {
+                    set swapped [list $next [$next getOrient] $next_location]
+                    return 1
+                }
+            }
+        }
+        $next setLocation {*}$next_location
+        $inst setOrient $orient
+        $inst setLocation $x $y
+    }
+    return 0
+}
+
 set mirrored 0
+set moved 0
 set kept 0
 set bare 0
 foreach rail $rails {
@@ -134,30 +252,54 @@ foreach rail $rails {
     if {[llength $on_rail] == 0 || $staying > 0} {
         continue
     }
-    # every via of this rail would go: the via with the fewest cells beside it stays
-    set sbox [lindex [lsort -command {apply {{a b} {
-        expr {[llength [dict get $::culprits $a]] - [llength [dict get $::culprits $b]]}}}} $on_rail] 0]
-    set clear 1
-    foreach inst [lsort -unique [dict get $culprits $sbox]] {
-        set orient [$inst getOrient]
-        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
-        set fits 1
-        foreach other [cut_conflicts $inst] {
-            if {$other eq $sbox || ![dict exists $removed $other]} {
-                set fits 0
+    # every via of this rail would go: the first via, in order of the fewest cells beside it, whose cells can all be
+    # mirrored or moved clear of it stays
+    set order [lsort -command {apply {{a b} {
+        expr {[llength [dict get $::culprits $a]] - [llength [dict get $::culprits $b]]}}}} $on_rail]
+    set staying {}
+    foreach sbox $order {
+        set changes {}
+        set turned 0
+        set shifted 0
+        foreach inst [lsort -unique [dict get $culprits $sbox]] {
+            set orient [$inst getOrient]
+            set location [$inst getLocation]
+            lappend changes [list $inst $orient $location]
+            $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} $orient]
+            $inst setLocation {*}$location
+            if {[clears_via $inst $sbox]} {
+                incr turned
+                continue
             }
-        }
-        if {$fits} {
-            incr mirrored
-        } else {
             $inst setOrient $orient
-            set clear 0
+            $inst setLocation {*}$location
+            if {[move_clear $inst $sbox]} {
+                if {$swapped ne {}} {
+                    lappend changes $swapped
+                }
+                incr shifted
+                continue
+            }
+            set changes [lreverse $changes]
+            break
+        }
+        if {$turned + $shifted == [llength [lsort -unique [dict get $culprits $sbox]]]} {
+            set staying $sbox
+            incr mirrored $turned
+            incr moved $shifted
+            break
+        }
+        foreach change $changes {
+            lassign $change inst orient location
+            $inst setOrient $orient
+            $inst setLocation {*}$location
         }
     }
-    if {!$clear} {
+    if {$staying eq {}} {
+        set staying [lindex $order 0]
         incr kept
     }
-    dict unset removed $sbox
+    dict unset removed $staying
 }
 dict for {sbox corner} $removed {
     lassign $corner vx0 vy0
@@ -167,4 +309,4 @@ dict for {sbox corner} $removed {
     }
     odb::dbSBox_destroy $sbox
 }
-puts "route: [dict size $removed] rail vias taken out beside the V1 cuts of cells, $mirrored cells mirrored and $kept vias kept beside a cut to leave each of [llength $rails] rails a via ($bare rails with none from the grid)"
+puts "route: [dict size $removed] rail vias taken out beside the V1 cuts of cells, $mirrored cells mirrored, $moved moved and $kept vias kept beside a cut to leave each of [llength $rails] rails a via ($bare rails with none from the grid)"

@@ -2,13 +2,16 @@
 set design ips
 set platform $env(FLOW_HOME)/platforms/asap7
 set result_dir build/ips
-set netlist $result_dir/1_synth.v
 set sdc_file constraints/func.sdc
 set hook_dir tools/hooks
-foreach {variable name} {netlist LAYOUT_NETLIST sdc_file LAYOUT_SDC result_dir LAYOUT_RESULTS} {
+foreach {variable name} {sdc_file LAYOUT_SDC result_dir LAYOUT_RESULTS} {
     if {[info exists env($name)]} {
         set $variable $env($name)
     }
+}
+set netlist $result_dir/1_synth.v
+if {[info exists env(LAYOUT_NETLIST)]} {
+    set netlist $env(LAYOUT_NETLIST)
 }
 set thread_count 8
 
