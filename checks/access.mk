@@ -1,4 +1,3 @@
-
 .PHONY: sram-access sram-access-bad
 
 SRAM_ACCESS_TEST ?= workload

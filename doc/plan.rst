@@ -238,3 +238,92 @@ Models
 ------
 
 Two Murphi models check the ordering rules before the RTL, at the smallest size at which requests collide. ``make model`` runs them outside CI. What they cover and leave out is given with them in ``model/``.
+
+SRAM clock gating
+-----------------
+
+From release 1.1 each SRAM's clock pin is driven by its own ``ips_clock_gate`` inside ``ips_sram_256x64`` (``u_gate``), whose enable is the SRAM's enable and whose test enable is ``scan_en``. The gate's reset input is tied low. The macro's Liberty view charges 1.345 pJ on each edge of its clock pin, whatever ``ce_in`` holds, so a clocked cycle costs 2.69 pJ. Release 1.0 clocked every macro in every cycle, 3.152 mW each at 1.171875 GHz. Each read word is registered only in the cycle after its access, so a stopped clock changes nothing that is read:
+
+* ``leg_word`` after a leg read;
+* ``definition_word`` after a start that is taken, or after a table 0 read;
+* ``last_result`` after the fourth leg read, or after a table 3 read;
+* ``sequence_word`` after a table 2 read;
+* the walker's bank words after ``access_read``.
+
+The sustained workload is the bench's ``+test=workload``. After a first update of every leg it offers 384 updates back to back. Each update names four implieds of four valid slots in every lane. Odd legs repeat their price and quantity. The bench measures 17.00 cycles an update (``FIGURE update_cycles``, the README's target table), which is the 17 port cycles of Throughput. Per update, each SRAM sees:
+
+================ ===== ====== ==== ======= =====================================================
+Class            Reads Writes Idle Clocked From
+================ ===== ====== ==== ======= =====================================================
+leg state        16    1      0    17      four leg reads for each of four implieds; every lane
+                                           applies every leg write
+definition       4     0      13   4       one read as each computation starts
+result           4     2      11   6       the last result, read with the fourth leg read; a
+                                           write for each changed result, 4 on an even leg, 0 on
+                                           an odd one
+leg sequence     0     2      15   2       a write for each changed result
+dependency bank  1     0      16   1       the row lookup reads all eight banks
+================ ===== ====== ==== ======= =====================================================
+
+At 1.171875 GHz / 17 = 68.93 million updates a second, each macro draws 2.69 pJ x clocked cycles a second, plus 0.129 mW of leakage, plus the 1.4 mW that sign-off adds:
+
+================ ================ =========== ========== =============
+Class            Clocked a second Clock power Each macro Eight macros
+================ ================ =========== ========== =============
+leg state        1,171.9 million  3.152 mW    4.681 mW   37.45 mW
+definition       275.7 million    0.742 mW    2.271 mW   18.17 mW
+result           413.6 million    1.113 mW    2.641 mW   21.13 mW
+leg sequence     137.9 million    0.371 mW    1.900 mW   15.20 mW
+dependency bank  68.9 million     0.185 mW    1.714 mW   13.71 mW
+================ ================ =========== ========== =============
+
+This gives 105.7 mW. With the data pins and outputs as in 1.0 (0.09 mW internal and 0.42 mW switching over the 40 macros), the macros draw 106.2 mW while updates arrive every 17 cycles, against 187.8 mW in 1.0. The leg-state macros are accessed in every cycle of that traffic, so their gates save nothing there.
+
+Sign-off's power check takes its activity over the whole workload run: 27,716 cycles. Its report gives ``workload_ns`` 23,641.3, the end of the bench's run. The run holds the reset, the clear, the configuration, the first updates, two drains and the final table 3 reads, as well as the traffic. In 1.0 the window made no difference to the macros, because they were clocked in every cycle. In 1.1 it does. Each SRAM's accesses over the run, from the bench's sequence and the rules above:
+
+================ ============ ====== ============ ============ ===== ============= ======= ===========
+Class            Reset, clear Config 128 first    384 updates  End   Total         Clocked Clock power
+                 (writes)     writes updates R/W  R/W          reads R/W
+================ ============ ====== ============ ============ ===== ============= ======= ===========
+leg state        320          0      2,048/128    6,144/384    0     8,192/832     9,024   1.027 mW
+definition       320          128    512/0        1,536/0      0     2,048/448     2,496   0.284 mW
+result           320          128    512/512      1,536/768    128   2,176/1,728   3,904   0.444 mW
+leg sequence     320          128    0/512        0/768        0     0/1,728       1,728   0.197 mW
+dependency bank  320          128    128/0        384/0        0     512/448       960     0.109 mW
+================ ============ ====== ============ ============ ===== ============= ======= ===========
+
+Clock power is 2.69 pJ x clocked / 23.641 us. The first updates change all 32 of their results, and only the traffic's even legs change theirs. Eight macros of each class give 16.49 mW of clock power. Adding 5.16 mW of leakage, 0.51 mW for data pins and outputs and 56.0 mW fixed gives 78.2 mW of macro power for sign-off, against 187.8 mW in 1.0.
+
+The expected block figure assumes that 1.0's other components stay as they were: clock 11.68, sequential 13.97 and combinational 3.66 mW, 29.31 mW in all. To that it adds about 0.1 mW for the 40 gates' own clock pins. Each gate's 2.27 fF clock pin switches in every cycle at 0.7 V (1.1 fJ), with about 0.5 fJ of internal energy a cycle in the ICGx4 view; 40 gates x 1.6 fJ x 1.171875 GHz = 0.08 mW. The expected ``power_mw`` is 29.31 + 78.2 + 0.1 = 107.6 mW, against 217.1 mW. If the window held only the sustained traffic, the figure would be 29.3 + 106.2 + 0.1 = 135.6 mW. The gates replace 1.0's 40 SRAM clock buffers, which drove the macro pins in every cycle: 0.85 mW of 1.0's clock power in the power check's instance table, 0.26 mW internal and 0.59 mW switching. The assumption keeps that power, so the estimate is high by up to about 0.8 mW.
+
+Measured by ``make sram-access`` (``checks/access.mk``, ``scripts/sram_access`` and ``tests/sram_access.sv``). It ran on the RTL of release 1.1 (commit ``a7553ef``) in the simulator, with ``+test=workload +period_ns=0.853``. A cycle counts as a read or a write when the edge that ends it samples the SRAM's enable high. Rises are those of ``macro_clk`` at that edge. All eight SRAMs of a class gave the same counts, within one write at the span's ends. Sustained span, cycles 8,402 to 13,824 (the span of ``FIGURE update_cycles``, 319 updates, 17.00 cycles an update), per update:
+
+================ ================ ==============================
+Class            Derived R/W/idle Measured R/W/idle, rises
+================ ================ ==============================
+leg state        16/1/0           16.000/1.000/0.000, 17.000
+definition       4/0/13           4.000/0.000/13.000, 4.000
+result           4/2/11           4.000/2.005/10.995, 6.005
+leg sequence     0/2/15           0.000/2.005/14.995, 2.005
+dependency bank  1/0/16           1.000/0.000/16.000, 1.000
+================ ================ ==============================
+
+The whole run is cycles 1 to 27,716, with 512 updates among 3,584 packets. Cycles 1 to 5 precede the reset's action, and their enables are unknown. The span after the clear is cycles 326 to 27,716. Per SRAM:
+
+================ ============ ============ ====== ===== ===============
+Class            Derived R/W  Measured R/W Idle   Rises After clear R/W
+================ ============ ============ ====== ===== ===============
+leg state        8,192/832    8,192/832    18,687 9,024 8,192/512
+definition       2,048/448    2,048/448    25,215 2,496 2,048/128
+result           2,176/1,728  2,176/1,728  23,807 3,904 2,176/1,408
+leg sequence     0/1,728      0/1,728      25,983 1,728 0/1,408
+dependency bank  512/448      512/448      26,751 960   512/128
+================ ============ ============ ====== ===== ===============
+
+These rises give 77.6 mW of macro power without the data pins. Over cycles 6 to 27,716, each of the 40 macro clocks rose in exactly the cycles with an access: no rise without an access and no access without a rise. ``make sram-access-bad`` ties the gate's enable high in a copy of the RTL, as in 1.0, and fails the 40 edge items and nothing else.
+
+During the reset and the clear, the gate is open exactly while the lanes and the walker write. The registered reset sets each lane's ``clearing`` and the walker's ``clear_active`` and ``command_enable``. The SRAM enable is then high in every cycle of the reset, writing zero at address 0, and in each of the 256 clear cycles, writing addresses 0 to 255, so every macro is clocked in all of them. The bench holds ``rst_n`` low for 65 edges, which gives 64 reset cycles and 320 writes and rises per SRAM. The gate's reset input plays no part.
+
+In shift mode (``scan_en`` high) the gate's test enable opens it, so every macro is clocked in every shift cycle, as all 40 were in 1.0. Its enable, write, address and data inputs come only from registers, through logic. In the netlist those registers are in the chains, so the macros take writes of shifted values at shifted addresses, and their contents are not kept across a shift. The RTL has no chains (``scan_out`` is tied to zero until stitching), so an RTL simulation with ``scan_en`` high only opens the gates. The workload holds ``scan_en`` low and gives no shift cycles.
+
+One read is not captured. A definition read is issued whenever a start is offered and the intake holds an entry (``definition_start``), even when that entry is not taken: it may be held for its applied count, absorbed, pending, or blocked by a full queue or a definition write. With the gate, each such read now costs a clocked cycle. The workload has none: 2,048 reads per lane is exactly 512 updates x 4.
