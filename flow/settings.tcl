@@ -18,6 +18,9 @@ set thread_count 8
 # floorplan
 set core_aspect 1.6
 set core_utilization 0.62
+# the core of release 1.0, its netlist at the utilization and aspect above, which later releases keep
+set core_width 341.550
+set core_height 213.570
 set core_margin 1.08
 set macro_master fakeram_256x64
 set macro_halo 2.0
