@@ -61,7 +61,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/merge_gds.py
 		-rd platform=$(FLOW_HOME)/platforms/asap7 > $(BUILD)/logs/6_gds.log 2>&1 || { tail -20 $(BUILD)/logs/6_gds.log; exit 1; }
 	tail -3 $(BUILD)/logs/6_gds.log
 
-picture: doc/layout.png doc/layout_routed.png
+picture: doc/layout.png doc/layout_routed.png doc/layout_units.png
 
 doc/layout.png: $(BUILD)/3_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_place.def PICTURE_FILE=$@ \
@@ -70,6 +70,11 @@ doc/layout.png: $(BUILD)/3_place.def flow/picture.tcl
 doc/layout_routed.png: $(BUILD)/6_final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_VIEW=routed PICTURE_DEF=$(BUILD)/6_final.def PICTURE_FILE=$@ \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(BUILD)/logs/picture_routed.log; exit 1; }
+
+doc/layout_units.png: $(BUILD)/6_final.def flow/picture_units.py
+	mkdir -p $(BUILD)/logs
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -r flow/picture_units.py -rd def_file=$(BUILD)/6_final.def -rd out=$@ \
+		-rd platform=$(FLOW_HOME)/platforms/asap7 > $(BUILD)/logs/picture_units.log 2>&1 || { tail -20 $(BUILD)/logs/picture_units.log; exit 1; }
 
 # the check reads the layout with OpenROAD, which takes no database of the place and route tool
 CHECK_FLOORPLAN = $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
@@ -104,17 +109,18 @@ flow-check: $(CHECK_FLOW_INPUTS)
 		$(CHECK_FLOW) > $(BUILD)/logs/check_flow.log 2>&1; status=$$?; \
 		grep '^FAIL\|^OPEN\|^NOTE\|passed,\|^Error' $(BUILD)/logs/check_flow.log; exit $$status
 
-# each case damages a copy of the final layout and must fail the item that it names
-flow-check-bad: $(CHECK_FLOW_INPUTS)
+# each case damages a copy of the final layout and must fail the item that it names; the cases run side by side
+FLOW_BAD_CASES := $(basename $(notdir $(wildcard tests/cases/flow_*.sed)))
+
+flow-check-bad: $(addprefix flow-check-bad-,$(FLOW_BAD_CASES))
+
+flow-check-bad-%: $(CHECK_FLOW_INPUTS) tests/cases/%.sed
 	mkdir -p $(BUILD)/bad
-	for recipe in tests/cases/flow_*.sed; do \
-		case=$$(basename $$recipe .sed); \
-		item=$$(sed -n 's/^# fails: //p' $$recipe); \
-		sed -f $$recipe $(BUILD)/6_final.def > $(BUILD)/bad/$$case.def; \
-		if CHECK_DEF=$(BUILD)/bad/$$case.def CHECK_REPORTS=$(BUILD)/reports \
-			$(CHECK_FLOW) > $(BUILD)/bad/$$case.log 2>&1; then \
-			echo "$$case: the check passed a damaged layout"; exit 1; \
-		fi; \
-		grep -q "^FAIL $$item" $(BUILD)/bad/$$case.log || { echo "$$case: no failure of $$item"; exit 1; }; \
-		echo "$$case: fails $$item as it should"; \
-	done
+	item=$$(sed -n 's/^# fails: //p' tests/cases/$*.sed); \
+	sed -f tests/cases/$*.sed $(BUILD)/6_final.def > $(BUILD)/bad/$*.def; \
+	if CHECK_DEF=$(BUILD)/bad/$*.def CHECK_REPORTS=$(BUILD)/reports \
+		$(CHECK_FLOW) > $(BUILD)/bad/$*.log 2>&1; then \
+		echo "$*: the check passed a damaged layout"; exit 1; \
+	fi; \
+	grep -q "^FAIL $$item" $(BUILD)/bad/$*.log || { echo "$*: no failure of $$item"; exit 1; }; \
+	echo "$*: fails $$item as it should"
