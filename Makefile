@@ -2,14 +2,15 @@ BUILD   := build/ips
 SIGNOFF := signoff run signoff/ips.toml
 SIGNOFF_ECO := signoff run signoff/ips_eco.toml
 
-.PHONY: all lint bench mutants coverage early ci ci-function ci-layout ci-checks ci-eco signoff release model picture clean
+.PHONY: all lint bench mutants coverage early ci ci-function ci-after-layout ci-layout equivalence-final ci-checks ci-eco \
+	equivalence-eco signoff release model picture clean
 
 all: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 
 include tools/synth.mk
 include tools/layout.mk
 include tools/equivalence.mk
-include checks/checks.mk
+include checks/checks.mk checks/access.mk
 include model/model.mk
 include checks/kit.mk tools/eco.mk checks/eco.mk tools/handoff.mk
 
@@ -46,30 +47,37 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v
 release:
 	$(MAKE) signoff SIGNOFF="$(SIGNOFF) --release" SIGNOFF_ECO="$(SIGNOFF_ECO) --release"
 
-# what CI runs on every landing, in this order
-ci: ci-function ci-layout ci-checks ci-eco
+# what CI runs on every landing: the function checks beside the layout, then the layout's own checks, the other own
+# checks and the ECO side by side
+ci:
+	$(MAKE) -j 2 --output-sync=recurse ci-function ci-after-layout
 	@echo "ci: every step passed"
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 12
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
+
+ci-after-layout:
+	$(MAKE) final
+	$(MAKE) -j 3 --output-sync=recurse ci-layout ci-checks ci-eco
 
 ci-layout:
 	$(MAKE) final
-	$(MAKE) flow-check flow-check-bad
-	$(SIGNOFF) --early $(BUILD)/3_place.def
+	$(MAKE) -j 4 --output-sync=target flow-check flow-check-bad early equivalence-final
+
+equivalence-final: $(BUILD)/6_final.v
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(BUILD)/6_final.v
 
 ci-checks:
-	$(MAKE) check-floorplan check-floorplan-bad
-	$(MAKE) scan-shift scan-shift-bad
-	$(MAKE) four-state four-state-bad
-	$(MAKE) check-vt check-vt-bad
+	$(MAKE) -j 4 --output-sync=target check-floorplan check-floorplan-bad scan-shift scan-shift-bad four-state \
+		four-state-bad check-vt check-vt-bad sram-access sram-access-bad
 
 # the kit update and the ECO on the layout that the steps above routed, under the same failure rules
 ci-eco:
-	$(MAKE) kit check-kit check-kit-bad
-	$(MAKE) eco
-	$(MAKE) eco-checks
+	$(MAKE) kit
+	$(MAKE) -j 2 --output-sync=target check-kit check-kit-bad eco
+	$(MAKE) -j 2 --output-sync=recurse eco-checks equivalence-eco
+
+equivalence-eco: build/ips_eco/7_eco.v
 	$(MAKE) equivalence EQUIVALENCE_NETLIST=build/ips_eco/7_eco.v EQUIVALENCE_DIR=build/ips_eco/eqcheck
 
 clean:

@@ -8,12 +8,8 @@ ECO_NETLIST = $(ECO_BUILD)/7_eco.v
 	check-frozen-floorplan-bad scan-shift-eco scan-shift-eco-bad four-state-eco four-state-eco-bad
 
 eco-checks:
-	$(MAKE) eco-flow-check
-	$(MAKE) check-kit-eco check-kit-eco-bad
-	$(MAKE) check-vt-eco check-vt-eco-bad
-	$(MAKE) check-frozen-floorplan check-frozen-floorplan-bad
-	$(MAKE) scan-shift-eco scan-shift-eco-bad
-	$(MAKE) four-state-eco four-state-eco-bad
+	$(MAKE) -j 4 --output-sync=target eco-flow-check check-kit-eco check-kit-eco-bad check-vt-eco check-vt-eco-bad \
+		check-frozen-floorplan check-frozen-floorplan-bad scan-shift-eco scan-shift-eco-bad four-state-eco four-state-eco-bad
 
 # the frozen flow's own check on the ECO's layout and reports: wiring, antennas, supply, router DRC and slack
 eco-flow-check: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/reports/7_eco_slack.rpt signoff/pending
