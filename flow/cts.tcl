@@ -248,14 +248,13 @@ foreach bterm [$block getBTerms] {
 puts "cts: $index input ports buffered"
 
 # repair at the slow and fast corners
-# the hold margin covers the step from estimated to extracted wires
-# scan_en leaves its case analysis for the design repair, or the slew of its tree would go unseen.
-set hold_margin 3.0
+# scan_en leaves its case analysis for the design repair, or the slew of its tree would go unseen. hold waits for
+# the global routes: the tree's wires read differently there, and a repair on placement estimates had spent about
+# 1,000 buffers on violations that the routes did not have.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
 detailed_placement
 check_placement
 
