@@ -326,4 +326,4 @@ During the reset and the clear, the gate is open exactly while the lanes and the
 
 In shift mode (``scan_en`` high) the gate's test enable opens it, so every macro is clocked in every shift cycle, as all 40 were in 1.0. Its enable, write, address and data inputs come only from registers, through logic. In the netlist those registers are in the chains, so the macros take writes of shifted values at shifted addresses, and their contents are not kept across a shift. The RTL has no chains (``scan_out`` is tied to zero until stitching), so an RTL simulation with ``scan_en`` high only opens the gates. The workload holds ``scan_en`` low and gives no shift cycles.
 
-One read is not captured. A definition read is issued whenever a start is offered and the intake holds an entry (``definition_start``), even when that entry is not taken: it may be held for its applied count, absorbed, pending, or blocked by a full queue or a definition write. With the gate, each such read now costs a clocked cycle. The workload has none: 2,048 reads per lane is exactly 512 updates x 4.
+One read is not captured. A definition read is issued whenever a start is offered and the intake holds an entry (``definition_start``), even when that entry is not taken: it may be held for its applied count, absorbed, pending, or blocked by a full queue or a definition write. With the gate, each such read now costs a clocked cycle. The workload has none: 2,048 reads per lane is exactly 512 updates x 4. The SRAM access check holds each class's reads and writes per update on the sustained span to the figures above, within 0.02, so a read issued in every cycle fails it.
