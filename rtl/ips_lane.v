@@ -221,8 +221,8 @@ module ips_lane #(
     reg                   settle_valid;
     reg [7:0]             settle_index;
 
-    wire [255:0] stale;
-    wire [255:0] pending;
+    reg [255:0] stale;
+    reg [255:0] pending;
 
     // invalidation decision
     wire [15:0] hold_gap   = applied_count - intake_trigger;
@@ -620,52 +620,15 @@ module ips_lane #(
     wire [255:0] pending_set   = {255'd0, enqueue} << intake_index;
     wire [255:0] pending_clear = {255'd0, dequeue} << queue_head;
 
-    // each group of 32 bits is clocked only in a cycle that sets or clears one of its bits, because the bits hold
-    // their value far more often than they change
-    genvar group;
-
-    generate
-        for (group = 0; group < 8; group = group + 1) begin : g_flags
-            localparam [2:0] GROUP = group;
-
-            wire       stale_clk;
-            wire       pending_clk;
-            reg [31:0] stale_bits;
-            reg [31:0] pending_bits;
-
-            ips_clock_gate u_stale_gate (
-                .clk         (clk),
-                .enable      ((decide & (intake_index[7:5] == GROUP)) | (clear_stale & (clear_index[7:5] == GROUP))),
-                .reset       (reset_q),
-                .test_enable (test_enable),
-                .gated_clk   (stale_clk)
-            );
-
-            ips_clock_gate u_pending_gate (
-                .clk         (clk),
-                .enable      ((enqueue & (intake_index[7:5] == GROUP)) | (dequeue & (queue_head[7:5] == GROUP))),
-                .reset       (reset_q),
-                .test_enable (test_enable),
-                .gated_clk   (pending_clk)
-            );
-
-            // a last stage clears its stale bit a cycle late, so a newer invalidation's set must win
-            always @(posedge stale_clk)
-                if (reset_q)
-                    stale_bits <= 32'd0;
-                else
-                    stale_bits <= (stale_bits & ~stale_clear[32*group +: 32]) | stale_set[32*group +: 32];
-
-            always @(posedge pending_clk)
-                if (reset_q)
-                    pending_bits <= 32'd0;
-                else
-                    pending_bits <= (pending_bits & ~pending_clear[32*group +: 32]) | pending_set[32*group +: 32];
-
-            assign stale[32*group +: 32]   = stale_bits;
-            assign pending[32*group +: 32] = pending_bits;
+    // a last stage clears its stale bit a cycle late, so a newer invalidation's set must win
+    always @(posedge clk)
+        if (reset_q) begin
+            stale   <= 256'd0;
+            pending <= 256'd0;
+        end else begin
+            stale   <= (stale & ~stale_clear) | stale_set;
+            pending <= (pending & ~pending_clear) | pending_set;
         end
-    endgenerate
 
     // configuration reads
     always @(posedge clk)
