@@ -296,7 +296,7 @@ Clock power is 2.69 pJ x clocked / 23.641 us. The first updates change all 32 of
 
 The expected block figure assumes that 1.0's other components stay as they were: clock 11.68, sequential 13.97 and combinational 3.66 mW, 29.31 mW in all. To that it adds about 0.1 mW for the 40 gates' own clock pins. Each gate's 2.27 fF clock pin switches in every cycle at 0.7 V (1.1 fJ), with about 0.5 fJ of internal energy a cycle in the ICGx4 view; 40 gates x 1.6 fJ x 1.171875 GHz = 0.08 mW. The expected ``power_mw`` is 29.31 + 78.2 + 0.1 = 107.6 mW, against 217.1 mW. If the window held only the sustained traffic, the figure would be 29.3 + 106.2 + 0.1 = 135.6 mW. The gates replace 1.0's 40 SRAM clock buffers, which drove the macro pins in every cycle: 0.85 mW of 1.0's clock power in the power check's instance table, 0.26 mW internal and 0.59 mW switching. The assumption keeps that power, so the estimate is high by up to about 0.8 mW.
 
-Measured by ``make sram-access`` (``checks/access.mk``, ``scripts/sram_access`` and ``tests/sram_access.sv``). It ran on the RTL of release 1.1 (commit ``a7553ef``) in the simulator, with ``+test=workload +period_ns=0.853``. A cycle counts as a read or a write when the edge that ends it samples the SRAM's enable high. Rises are those of ``macro_clk`` at that edge. All eight SRAMs of a class gave the same counts, within one write at the span's ends. Sustained span, cycles 8,402 to 13,824 (the span of ``FIGURE update_cycles``, 319 updates, 17.00 cycles an update), per update:
+Measured by ``make sram-access`` (``checks/access.mk``, ``scripts/sram_access`` and ``tests/sram_access.sv``). It ran on the RTL of release 1.1 (commit ``dc13398``) in the simulator, with ``+test=workload +period_ns=0.853``. A cycle counts as a read or a write when the edge that ends it samples the SRAM's enable high. Rises are those of ``macro_clk`` at that edge. All eight SRAMs of a class gave the same counts, within one write at the span's ends. Sustained span, cycles 8,402 to 13,824 (the span of ``FIGURE update_cycles``, 319 updates, 17.00 cycles an update), per update:
 
 ================ ================ ==============================
 Class            Derived R/W/idle Measured R/W/idle, rises
