@@ -30,8 +30,27 @@ foreach inst [$block getInsts] {
     }
 }
 
+# clock gates on port paths
+# the tree sizes each gate for its load, and left the ingress and output gates at x1 high in the tree, 175 ps ahead
+# of the registers that the port budgets count from, where their enables missed setup by up to 41 ps; a strong gate
+# that the tree keeps drives its registers through a shallower branch.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+set port_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $sram_gates [$inst getName]]} {
+        continue
+    }
+    foreach start [get_fanin -to [get_pins [pin_name [$inst findITerm ENA]]] -startpoints_only -flat] {
+        if {[get_property $start is_port]} {
+            $inst swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
+            set_dont_touch [get_cells [string map {\\ {}} [$inst getName]]]
+            lappend port_gates [string map {\\ {}} [$inst getName]]
+            break
+        }
+    }
+}
+puts "cts: [llength $port_gates] clock gates on port paths at ICGx5: [join $port_gates {, }]"
 run_hook cts
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] {*}$tree_options
 estimate_parasitics -placement
