@@ -146,20 +146,35 @@ foreach clock {clk tod_clk} {
 }
 
 # the first cell of each scan-out path that serves the path alone, which the new last flop will drive
+set inverted 0
 # the walk back from the port stops at a net with other loads: the placement's repairs may have put the old last
 # flop's functional loads and the path behind one buffer, and that buffer stays on the old flop.
+# where that stop leaves an odd count of inverters on the path, the path starts past its inverter nearest the flop,
+# or the chain would come out inverted.
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set head NULL
+    set path {}
     while {[loads_of $net] == 1 && [set driver [driver_of_net $net]] ne "NULL" && ![is_scan_flop [$driver getInst]]} {
         set head [[$driver getInst] findITerm A]
         if {$head eq "NULL"} {
             error "scan reorder: scan_out\[$chain\] is driven through [[$driver getInst] getName], which is no buffer"
         }
+        lappend path [$driver getInst]
         set net [$head getNet]
     }
     if {$head eq "NULL"} {
         error "scan reorder: scan_out\[$chain\] has no buffer of its own"
+    }
+    set inverters [lsearch -all -regexp [lmap inst $path {[$inst getMaster] getName}] {^(INV|CKINV)}]
+    if {[llength $inverters] % 2 == 1} {
+        set last [lindex $inverters end]
+        if {$last == 0} {
+            error "scan reorder: scan_out\[$chain\] has an odd count of inverters and no buffer past them"
+        }
+        set head [[lindex $path [expr {$last - 1}]] findITerm A]
+        set net [$head getNet]
+        incr inverted
     }
     set out_head($chain) $head
     lappend loose $net
@@ -184,7 +199,7 @@ while {[llength $loose] > 0} {
         continue
     }
     set input [$inst findITerm A]
-    if {$input eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    if {$input eq "NULL" || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
         continue
     }
     if {[$input getNet] ne "NULL"} {
@@ -226,4 +241,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $out_head($chain) connect $previous
 }
 close $chain_file
-puts [format "scan reorder: %d of %d hops within one leaf net, %d chain buffers removed" $same_leaf $hops $removed]
+puts [format "scan reorder: %d of %d hops within one leaf net, %d chain buffers removed, %d scan-out paths started past an inverter" $same_leaf $hops $removed $inverted]
