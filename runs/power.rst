@@ -1,0 +1,93 @@
+Release 1.1: SRAM clock gating
+==============================
+
+Release 1.0 (layout L4, run W4) drew 217.1 mW on the workload, 187.8 mW of it in the 40 SRAMs. The macro's view
+charges 1.345 pJ on every edge of its clock pin whatever ``ce_in`` holds, and every macro was clocked in every cycle.
+Each SRAM wrapper now holds its own clock gate, open in exactly the cycles of an access (``a7553ef``, kept in the
+freeze ``dc13398``). The plan's section on SRAM clock gating derives the accesses and the power to expect; ``make
+sram-access`` measures them and checks that each macro's clock rises in exactly its access cycles.
+
+Runs are named by the commit of the scripts that made them. Flow figures are the place and route tool's final
+report at 8 threads.
+
+Runs
+----
+
+=== ================================================= ========= ========= ======= ======= ===== =================
+Run What changed                                      RTL       Reached   Setup   Hold    Hold  SRAM lead, fast
+                                                                          (slow)  (fast)  bufs
+=== ================================================= ========= ========= ======= ======= ===== =================
+G1  SRAM gates hung on the tree in place of 1.0's     dc13398   tree      -1.2    +6.0    2,541 15.0 to 29.0 ps
+    SRAM clock buffers
+G2  flag gates too; core fixed at 1.0's               a7553ef   GDS       +7.9    +4.6    6,862 9.7 to 43.1 ps
+G3  no hold repair at the tree stage                  a7553ef   GDS       +7.1    +4.1    5,872 9.7 to 42.9 ps
+G4  SRAM gates hung again until none moves out        a7553ef   GDS       +2.9    +2.7    6,101 12.5 to 33.0 ps
+G5  flag gates withdrawn (RTL freeze of 1.1)          dc13398   GDS       -28.6   +4.1    4,760 11.2 to 33.1 ps
+G6  port-path clock gates at ICGx5                    dc13398   GDS       +17.4   +4.1    6,429 10.2 to 32.1 ps
+G6h G6 with hold margins of 1 ps, not 2               dc13398   GDS       +19.9   +4.1    6,260 9.5 to 32.4 ps
+L5  scan-out paths kept free of a lone inverter       dc13398   GDS       +13.6   +4.1    5,927 10.2 to 31.9 ps
+=== ================================================= ========= ========= ======= ======= ===== =================
+
+Scripts: G1 the working tree over ``bd0d416`` with the tree stage of ``4efba99``, on the RTL that ``dc13398`` later committed; G2 ``ae8f2ed``; G3 ``2b0eef6``;
+G4 ``2b0eef6`` with the SRAM gates hung again in up to four rounds (taken back); G5 ``2b0eef6``; G6 ``4616a3a``;
+G6h a copy of G6's route stage with both hold margins at 1 ps (not adopted); L5 ``8e2eeae``, the layout of release
+1.1 that W6 signs off.
+
+G1 stopped in the router with pins without access (DRT-0073). The route stage mirrors the cells whose V1 cuts
+would meet a rail's last via, and ``setOrient`` turns a cell about its origin: three flops had moved by their width
+onto their neighbours. ``3439bce`` puts each mirrored cell's corner back, and where mirroring cannot clear the via,
+moves the cell along its row or swaps it with its neighbour (L5: 2,970 vias out, 6 cells mirrored, 1 moved, 0 vias kept beside a cut).
+The first run of G2 also showed the core derived from the netlist's area growing with the new gates (341.982 x
+213.840 um); ``ae8f2ed`` fixes the core at 1.0's, so outline, macros, pins and M7 blockages are those of L4.
+
+G2 also gated the 4,096 stale and pending bits in groups of 32, which had drawn 5.9 of the 14.0 mW of register
+power. Synthesis then gave each of those registers' true outputs an inverter (3,252 inverters, 88,243 cells against
+85,960), and the layout held 105,427 instances against 1.0's 102,468, so ``dc13398`` takes the flag gates back.
+
+Hold buffers
+------------
+
+In G2 the tree stage put in 3,254 hold buffers on placement estimates and the route stage 3,608 more on global
+routes. The tree's wires read differently on the global routes, so many of the first buffers answered violations
+that the routes did not have: with hold repaired once, after global routing (G3), the same placement needed 5,872.
+How many the routes then need depends on the tree and the repairs that each netlist draws: 4,760 in G5, 6,429 in
+G6 with four clock gates changed, and 5,927 in L5, whose netlist differs from G6's only at one scan-out path. In L5
+the buffers sit on functional D pins (4,096), SRAM inputs (168), scan inputs (54) and other pins (1,609), on the
+same register-to-register paths as in 1.0. Hold margins of 1 ps in place of 2 ps saved 169 (G6h) at the cost of
+1 ps of hold at sign-off, and were not adopted. L5's 5,927 is within 1.0's 5,995, above the aim of 5,000.
+
+Port paths into clock gates
+---------------------------
+
+G5 missed setup by 28.6 ps from ``upd_data[92]`` to the enable of ``u_ingress.u_tail_gate``: the tree had sized the
+gate to ICGx1 and tapped it at 292 ps at SS, 175 ps ahead of the registers' mean arrival that the port budget of
+340 ps counts from, and the x1 gate's setup time is 53 ps. Resizing the gate after the tree gained nothing, since
+the early tap stays. ``4616a3a`` makes the four gates whose enables a port reaches ICGx5 before the tree is built
+and keeps them out of its sizing, so their branches are shallower: tree stage slow setup -41.2 -> +14.9 ps, route
+stage +17.4 ps (G6).
+
+SRAM clocks
+-----------
+
+Each SRAM's gate stands beside the macro's clock pin and is tapped from an ungated net of the tree where the pin
+sees the edge 15 to 30 ps ahead of the SRAM's registers at the fast corner. On L5 the leads lie between 10.2 and
+31.9 ps (median 22.6 ps): where no net within reach gives the window, the nearest is kept, and the gate's weaker
+sizes exceed the 75 ps slew limit at the pin (ICGx3 84 ps, ICGx2 122 ps), so they cannot take lead back. The
+worst setup slack of a gate's enable is 78.6 ps. ``4_cts_sram_clocks.rpt`` and ``6_final_sram_clocks.rpt`` give
+each SRAM's lead, gate and tap.
+
+Scan chains
+-----------
+
+G6 failed the scan shift check on chain 2 (36 of 37): the chain came out inverted. After the tree the chains are
+stitched again, and each scan-out path is cut where the walk back from the port meets a net with other loads; on G6
+that net lay between two inverters of the old last flop's output, so the new last flop drove the port through one
+inverter. ``8e2eeae`` starts such a path past its inverter nearest the flop (one path on L5), and scan shift passes
+37 of 37 on L5.
+
+ECO E4
+------
+
+The ECO stage on L5 with the updated kit (``make eco``, scripts of ``8e2eeae``): 0 withdrawn cells before and
+after, 0 cells added, 133 resized, 0 removed, 132 nets routed again with 0 router violations; slow setup on the new
+kit -4.6 -> +14.3 ps in the flow, fast hold +4.3 ps.
