@@ -21,9 +21,20 @@ L3  scan-out cut, each rail keeps a via            b3765da   GDS         +1.1   
 E2  ECO on L3 with the updated kit                 b3765da   GDS         +21.2  0     +6.1   0        .     .         ``eco.rst``
 L4  V0 keep-outs, 12 ps routed setup margin        b3765da   GDS         +13.1  0     +5.8   0        0     47,531    ``closure.rst``
 E3  ECO on L4 with the updated kit                 b3765da   GDS         +15.4  0     +6.2   0        .     .         ``eco.rst``
+G1  SRAM clock gates in place of SRAM buffers       dc13398   tree        -1.2   .     +6.0   .        .     .         ``power.rst``
+G2  flag gates too, core fixed at 1.0's            a7553ef   GDS         +7.9   0     +4.6   0        .     .         ``power.rst``
+G3  hold repaired once, on global routes           a7553ef   GDS         +7.1   0     +4.1   0        .     .         ``power.rst``
+G4  SRAM gates hung again in up to four rounds     a7553ef   GDS         +2.9   0     +2.7   0        .     .         ``power.rst``
+G5  flag gates withdrawn (1.1 freeze)              dc13398   GDS         -28.6  -48.6 +4.1   0        .     .         ``power.rst``
+G6  port-path clock gates at ICGx5                 dc13398   GDS         +17.4  0     +4.1   0        .     .         ``power.rst``
+G6h G6 with 1 ps hold margins                      dc13398   GDS         +19.9  0     +4.1   0        .     .         ``power.rst``
+L5  scan-out paths free of a lone inverter         dc13398   GDS         +13.6  0     +4.1   0        0     47,313    ``power.rst``
+E4  ECO on L5 with the updated kit                 dc13398   GDS         +14.3  0     +4.3   0        .     .         ``power.rst``
 === ============================================== ========= =========== ====== ===== ====== ======== ===== ========= ==================
 
 Commits of the scripts behind each flow run: S1 and P1 ``90e8643``; R1 to R6 were steps of the tree and route scripts that were not committed one by one, and their end state, R7, is ``0f569a8``; L1 ``25770fb``; L2 ``d42866b``; L3 ``030237f``; L4 ``e161b55`` (the keep-outs of ``3e26896`` and the routed setup margin), the same layout rebuilt from a fresh clone of ``020412b``; E1 the ECO scripts of ``9e2c14f`` on a copy of the layout of ``ae356bc``; E2 the ECO stage as CI runs it at ``a3522f1``, on L3; E3 the ECO stage of ``make signoff`` in the fresh clone of ``020412b``, on L4. Whole runs: W1 by commit ``1cdcbfa`` on the layout of ``ae356bc``; W2 on L3, recorded in ``829cf12``; W3 on E2, recorded in ``35b507f``; W4 and W5 under the release bars in the ``make signoff`` of the fresh clone of ``020412b``, on L4 and E3. W4s and W5s, after the release: ``signoff run signoff/ips.toml --only slack --record`` on ``build/ips`` (L4) and the same for ``signoff/ips_eco.toml`` on ``build/ips_eco`` (E3, equal to the clone's), commit ``6f4fa34``, which wrote setup and hold into ``runs/signoff.csv`` (+24.6 / +5.5 ps and +24.6 / +5.8 ps, as W4 and W5); the file's other rows are W2's and W3's.
+
+Release 1.1: G1 to G6, G6h and L5 are the flow runs of ``power.rst``, each named there with its scripts' commit; L5 is ``8e2eeae`` and E4 the ECO stage of the same commit on L5. W6 and W7 are whole runs with ``--record`` on L5 and E4, made from the build folder of ``8e2eeae``; they wrote ``runs/signoff.csv`` anew, with no row of 1.0's left. The RTL of release 1.1 is frozen at ``dc13398``.
 
 RTL freeze: the RTL is frozen at commit ``b3765da``, after the first whole sign-off run called for no RTL change. The RTL column names the commit whose RTL the netlist was synthesized from. The first placement and the first two tree runs used a netlist of the same units before the last walker edit. Synthesis slack is the tool's own estimate, which spends spare time on area.
 
@@ -57,4 +68,7 @@ W4  layout L4, ``make signoff`` in a fresh clone of       PASS under ``--release
     ``020412b``, ``--release``                            applicable
 W5  ECO E3 on L4, ``signoff/ips_eco.toml``,               PASS under ``--release``: 30 passed, 4 not  ``eco.rst``
     ``--release``                                         applicable
+W6  layout L5 of ``8e2eeae``, ``--record``                PASS: 28 passed, 6 not applicable; wrote    ``power.rst``
+                                                          18 figures to ``runs/signoff.csv``
+W7  ECO E4 on L5, ``signoff/ips_eco.toml``, ``--record``  PASS: 29 passed, 5 not applicable; wrote    ``power.rst``
 === ===================================================== =========================================== =================

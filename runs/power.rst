@@ -91,3 +91,24 @@ ECO E4
 The ECO stage on L5 with the updated kit (``make eco``, scripts of ``8e2eeae``): 0 withdrawn cells before and
 after, 0 cells added, 133 resized, 0 removed, 132 nets routed again with 0 router violations; slow setup on the new
 kit -4.6 -> +14.3 ps in the flow, fast hold +4.3 ps.
+
+Sign-off
+--------
+
+Whole runs with ``--record`` from the build folder of ``8e2eeae``, which wrote ``runs/signoff.csv`` anew:
+
+====================== ================================== ==================================
+Figure                 W6, ``signoff/ips.toml`` on L5     W7, ``signoff/ips_eco.toml`` on E4
+====================== ================================== ==================================
+verdict                PASS, 28 passed, 6 not applicable  PASS, 29 passed, 5 not applicable
+setup, SS              +24.4 ps                           +23.5 ps (SS_update)
+hold, FF, both modes   +3.8 ps                            +4.0 ps (FF_update)
+power                  106.7 mW, 78.0 in SRAMs            106.6 mW, 77.7 in SRAMs
+static IR drop         2.57% (18.0 mV)                    2.58% (18.1 mV)
+DRC markers            0                                  0
+run time               55 minutes                         45 minutes
+====================== ================================== ==================================
+
+The worst hold paths are the time-of-day captures from ``tod_gray[9]``, ``[12]`` and ``[13]`` (+3.8 to +4.1 ps)
+against the short ``tod_clk`` tree, as in 1.0, where they read +5.5 ps; the worst ``clk`` path reads +6.8 ps. The
+runs under the release bars were not made.

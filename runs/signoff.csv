@@ -4,34 +4,34 @@ ips,bench_publish_cycles,1
 ips,bench_traffic_from_ns,6557
 ips,bench_traffic_to_ns,11792
 ips,bench_update_cycles,17
-ips,cell_area_um2,19022.8
+ips,cell_area_um2,18803.9
 ips,core_area_um2,72944.8
 ips,die_area_um2,74148.6
 ips,excepted_endpoints,156
 ips,exceptions,18
-ips,hold_slack_ns,0.005456
+ips,hold_slack_ns,0.003827
 ips,max_delays_ns,0.853
 ips,period_ns,0.853
-ips,power_mw,217.12
-ips,setup_slack_ns,0.024601
-ips,synth_cells,85886
-ips,timed_endpoints,131436
-ips,wire_length_um,1.13984e+06
+ips,power_mw,106.674
+ips,setup_slack_ns,0.02438
+ips,synth_cells,85920
+ips,timed_endpoints,131516
+ips,wire_length_um,1.15624e+06
 ips_eco,bench_latency_cycles,16
 ips_eco,bench_publish_cycles,1
 ips_eco,bench_traffic_from_ns,6557
 ips_eco,bench_traffic_to_ns,11792
 ips_eco,bench_update_cycles,17
-ips_eco,cell_area_um2,19023.6
+ips_eco,cell_area_um2,18804.7
 ips_eco,core_area_um2,72944.8
 ips_eco,die_area_um2,74148.6
 ips_eco,excepted_endpoints,156
 ips_eco,exceptions,18
-ips_eco,hold_slack_ns,0.005842
+ips_eco,hold_slack_ns,0.004022
 ips_eco,max_delays_ns,0.853
 ips_eco,period_ns,0.853
-ips_eco,power_mw,216.828
-ips_eco,setup_slack_ns,0.024565
-ips_eco,synth_cells,85886
-ips_eco,timed_endpoints,131436
-ips_eco,wire_length_um,1.13991e+06
+ips_eco,power_mw,106.593
+ips_eco,setup_slack_ns,0.023456
+ips_eco,synth_cells,85920
+ips_eco,timed_endpoints,131516
+ips_eco,wire_length_um,1.15631e+06
