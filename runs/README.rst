@@ -48,6 +48,7 @@ bench, mutants, coverage               12 of 12 runs, coverage passed, mutants 2
                                        20 in control
 mutants after the model cases          25 of 30 (83%, 85% needed), 19 of 20 in control              ``signoff/pending``
 mutants after the walker and tod tests 28 of 30, 20 of 20 in control                                ``checks.rst``
+mutants on the 1.1 freeze ``dc13398``  28 of 30, 20 of 20 in control (W6, scripts ``8e2eeae``)          ``power.rst``
 ====================================== ============================================================ ============================
 
 The first two function runs were made on the testbench between commits ``d6f9476`` and ``c81a96c``; which commit of that span each read was not recorded. The third read ``c81a96c`` and the fourth ``6bf82dc``; the whole runs W2, W3 and W4 below repeat 28 of 30 and 20 of 20.
