@@ -93,7 +93,20 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
+# the time-of-day inputs' budget counts from the clock pin of one capture flop, and the other leaves of the short
+# tod_clk tree reach theirs up to 6 ps later, which the margin above leaves to chance: sign-off read +3.8 ps on
+# tod_gray in layout L5. Within tod_clk alone, hold repair takes 6 ps more than the constraint's own uncertainty,
+# which holds again before any report.
+set tod_hold_extra 6.0
+set sdc_text [read [set sdc_channel [open $sdc_file]]]
+close $sdc_channel
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks tod_clk\]} $sdc_text -> tod_hold_uncertainty]} {
+    error "route: $sdc_file gives tod_clk no hold uncertainty"
+}
+set_clock_uncertainty -hold -from [get_clocks tod_clk] -to [get_clocks tod_clk] \
+    [expr {$tod_hold_uncertainty + $tod_hold_extra}]
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap
+unset_clock_uncertainty -hold -from [get_clocks tod_clk] -to [get_clocks tod_clk]
 global_route -start_incremental
 detailed_placement
 check_placement
