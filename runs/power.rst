@@ -26,12 +26,13 @@ G5  flag gates withdrawn (RTL freeze of 1.1)          dc13398   GDS       -28.6 
 G6  port-path clock gates at ICGx5                    dc13398   GDS       +17.4   +4.1    6,429 10.2 to 32.1 ps
 G6h G6 with hold margins of 1 ps, not 2               dc13398   GDS       +19.9   +4.1    6,260 9.5 to 32.4 ps
 L5  scan-out paths kept free of a lone inverter       dc13398   GDS       +13.6   +4.1    5,927 10.2 to 31.9 ps
+L6  hold repair takes 6 ps more within tod_clk        dc13398   GDS       +15.3   +7.3    5,938 10.1 to 32.3 ps
 === ================================================= ========= ========= ======= ======= ===== =================
 
 Scripts: G1 the working tree over ``bd0d416`` with the tree stage of ``4efba99``, on the RTL that ``dc13398`` later committed; G2 ``ae8f2ed``; G3 ``2b0eef6``;
 G4 ``2b0eef6`` with the SRAM gates hung again in up to four rounds (taken back); G5 ``2b0eef6``; G6 ``4616a3a``;
-G6h a copy of G6's route stage with both hold margins at 1 ps (not adopted); L5 ``8e2eeae``, the layout of release
-1.1 that W6 signs off.
+G6h a copy of G6's route stage with both hold margins at 1 ps (not adopted); L5 ``8e2eeae``, signed off by W6 and
+W7; L6 ``baec1ab``, the layout of release 1.1, which W8 and W9 sign off.
 
 G1 stopped in the router with pins without access (DRT-0073). The route stage mirrors the cells whose V1 cuts
 would meet a rail's last via, and ``setOrient`` turns a cell about its origin: three flops had moved by their width
@@ -85,6 +86,18 @@ that net lay between two inverters of the old last flop's output, so the new las
 inverter. ``8e2eeae`` starts such a path past its inverter nearest the flop (one path on L5), and scan shift passes
 37 of 37 on L5.
 
+Time-of-day hold
+----------------
+
+W6 read hold at FF at +3.8 ps, below 1.0's +5.5 ps and the release's +5 ps: the captures of ``tod_gray[9]``,
+``[12]`` and ``[13]`` in ``u_tod``. The ports' budget counts from the clock pin of ``u_tod.capture[1]``, read early
+(36.0 ps at FF with the 0.95 derate), while the capturing flops' pins on other leaves of the short ``tod_clk`` tree
+are read late (41.8 ps with the 1.05 derate), and the route stage's hold margin of 2 ps had left these paths at about
++4 ps untouched. ``baec1ab`` gives hold repair 6 ps of uncertainty beyond the constraint's 8 ps, from ``tod_clk``
+to ``tod_clk`` alone, and takes it off before any report. On L6 the route stage put one hold buffer on each such
+port path (5,938 hold buffers against L5's 5,927), the ``tod_gray`` paths read +13.7 ps at the fast corner in the
+flow, and the worst hold path is again a ``clk`` scan path (flow +7.3 ps, W8 +6.95 ps).
+
 ECO E4
 ------
 
@@ -92,23 +105,42 @@ The ECO stage on L5 with the updated kit (``make eco``, scripts of ``8e2eeae``):
 after, 0 cells added, 133 resized, 0 removed, 132 nets routed again with 0 router violations; slow setup on the new
 kit -4.6 -> +14.3 ps in the flow, fast hold +4.3 ps.
 
+ECO E5
+------
+
+The same ECO stage on L6 (scripts of ``baec1ab``): 0 withdrawn cells before and after, 0 cells added, 126 resized,
+0 removed, 124 nets routed again with 0 router violations; slow setup on the new kit -2.5 -> +17.3 ps in the flow,
+fast hold +7.4 ps, SLVT 2.88% -> 2.97% of instances.
+
+Leakage by threshold voltage
+----------------------------
+
+W8's power report (``power/instances.tsv`` of the run, typical corner) gives 5.35 mW of leakage: 5.16 mW in the 40
+SRAMs (0.129 mW each, from the macro's view), 0.17 mW in the LVT cells, 0.03 mW in the SLVT cells (2.88% of
+instances) and nothing in the RVT taps and fillers. A swap of slack-rich LVT cells to RVT could save at most the
+0.17 mW of those cells, 0.16% of the total, so none was made.
+
 Sign-off
 --------
 
-Whole runs with ``--record`` from the build folder of ``8e2eeae``, which wrote ``runs/signoff.csv`` anew:
+Whole runs with ``--record``. W6 and W7 were made from the build folder of ``8e2eeae`` on L5 and E4; W8 and W9 from
+that of ``baec1ab`` on L6 and E5, and wrote ``runs/signoff.csv`` anew:
 
-====================== ================================== ==================================
-Figure                 W6, ``signoff/ips.toml`` on L5     W7, ``signoff/ips_eco.toml`` on E4
-====================== ================================== ==================================
-verdict                PASS, 28 passed, 6 not applicable  PASS, 29 passed, 5 not applicable
-setup, SS              +24.4 ps                           +23.5 ps (SS_update)
-hold, FF, both modes   +3.8 ps                            +4.0 ps (FF_update)
-power                  106.7 mW, 78.0 in SRAMs            106.6 mW, 77.7 in SRAMs
-static IR drop         2.57% (18.0 mV)                    2.58% (18.1 mV)
-DRC markers            0                                  0
-run time               55 minutes                         45 minutes
-====================== ================================== ==================================
+====================== ================================== ================================== ================================== ==================================
+Figure                 W6, ``signoff/ips.toml`` on L5     W7, ``signoff/ips_eco.toml`` on E4 W8, ``signoff/ips.toml`` on L6     W9, ``signoff/ips_eco.toml`` on E5
+====================== ================================== ================================== ================================== ==================================
+verdict                PASS, 28 passed, 6 not applicable  PASS, 29 passed, 5 not applicable  PASS, 28 passed, 6 not applicable  PASS, 29 passed, 5 not applicable
+setup, SS              +24.4 ps                           +23.5 ps (SS_update)               +23.3 ps                           +18.7 ps (SS_update)  
+hold, FF, both modes   +3.8 ps                            +4.0 ps (FF_update)                +6.95 ps                           +6.96 ps (FF_update) 
+power                  106.7 mW, 78.0 in SRAMs            106.6 mW, 77.7 in SRAMs            106.7 mW, 78.0 in SRAMs            106.6 mW, 77.7 in SRAMs
+static IR drop         2.57% (18.0 mV)                    2.58% (18.1 mV)                    2.57% (18.0 mV)                    2.58% (18.1 mV)
+DRC markers            0                                  0                                  0                                  0       
+run time               55 minutes                         45 minutes                         49 minutes                         52 minutes
+====================== ================================== ================================== ================================== ==================================
 
-The worst hold paths are the time-of-day captures from ``tod_gray[9]``, ``[12]`` and ``[13]`` (+3.8 to +4.1 ps)
-against the short ``tod_clk`` tree, as in 1.0, where they read +5.5 ps; the worst ``clk`` path reads +6.8 ps. The
-runs under the release bars were not made.
+In W6 and W7 the worst hold paths were the time-of-day captures (above); in W8 the worst is the scan path
+``u_lane[7].u_unit.u_queue.g_entry[27].value[1]`` to ``g_entry[24].value[7]`` at +6.95 ps, in both modes.
+
+W9's setup at SS_update, +18.7 ps on ``u_lane[2].u_unit.term_phase[1]`` to ``price_sum[35]``, lies below W7's
++23.5 ps and 1.0's +24.6 ps (W5). The ECO's repair reached its 20 ps margin on its own estimate (+20.0 ps) and
+read +17.3 ps once the 124 nets were routed again; the ECO scripts are 1.0's, unchanged.
