@@ -144,4 +144,4 @@ Sign-off
 
 Both levels are signed off at release 1.0, commit ``020412b``. In a fresh clone of that commit, ``make signoff`` under the release bars gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W4: setup +24.6 ps at SS, hold +5.5 ps at FF, static drop 2.16%) and for ``signoff/ips_eco.toml`` on the ECO of that layout with the updated kit (run W5: setup +24.6 ps at SS_update, hold +5.8 ps at FF_update, static drop 2.17%), and built the hand-off views of both levels, whose checks passed. The targets table of the README gives each figure with its run and commit.
 
-Release 1.1 is not made yet. Before the release runs, on layout L6 and its ECO E5 (scripts of commit ``baec1ab``, RTL of ``dc13398``), the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W8: setup +23.3 ps at SS, hold +6.95 ps at FF, static drop 2.57%, 106.7 mW) and for ``signoff/ips_eco.toml`` (run W9: setup +18.7 ps at SS_update, hold +6.96 ps at FF_update, static drop 2.58%, 106.6 mW). The runs under the release bars, in a clean ``make release`` from a fresh clone, come next.
+Release 1.1 is commit ``5a41210``: in ``make release`` from a fresh clone of it, both levels gave ``SIGNOFF PASS`` under the release bars (runs W10 and W11). Before those runs, on layout L6 and its ECO E5 (scripts of commit ``baec1ab``, RTL of ``dc13398``), the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W8: setup +23.3 ps at SS, hold +6.95 ps at FF, static drop 2.57%, 106.7 mW) and for ``signoff/ips_eco.toml`` (run W9: setup +18.7 ps at SS_update, hold +6.96 ps at FF_update, static drop 2.58%, 106.6 mW).

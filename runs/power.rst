@@ -144,3 +144,10 @@ In W6 and W7 the worst hold paths were the time-of-day captures (above); in W8 t
 W9's setup at SS_update, +18.7 ps on ``u_lane[2].u_unit.term_phase[1]`` to ``price_sum[35]``, lies below W7's
 +23.5 ps and 1.0's +24.6 ps (W5). The ECO's repair reached its 20 ps margin on its own estimate (+20.0 ps) and
 read +17.3 ps once the 124 nets were routed again; the ECO scripts are 1.0's, unchanged.
+
+Release 1.1 is commit ``5a41210``. ``make release`` in a fresh clone of it, with an empty build folder, took 169
+minutes: it built L6 and E5 again, bit for bit (final DEF and netlist of each), and gave ``SIGNOFF PASS`` under the
+release bars for both levels, W10 (``signoff/ips.toml``, 51 minutes, 28 passed, 6 not applicable) and W11
+(``signoff/ips_eco.toml``, 55 minutes, 30 passed, 4 not applicable), each figure within the bars of W8's and W9's
+records. The clone's folder had no lock beside it, so W10's lock check was not applicable; W11 compared the lock
+once it was there, and a run of the lock check alone on the clone passed 3 of 3 items for ``signoff/ips.toml``.
