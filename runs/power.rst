@@ -96,7 +96,7 @@ are read late (41.8 ps with the 1.05 derate), and the route stage's hold margin 
 +4 ps untouched. ``baec1ab`` gives hold repair 6 ps of uncertainty beyond the constraint's 8 ps, from ``tod_clk``
 to ``tod_clk`` alone, and takes it off before any report. On L6 the route stage put one hold buffer on each such
 port path (5,938 hold buffers against L5's 5,927), the ``tod_gray`` paths read +13.7 ps at the fast corner in the
-flow, and the worst hold path is again a ``clk`` scan path (flow +7.3 ps, W8 +6.95 ps).
+flow, and the worst hold path is again a ``clk`` scan path (flow +7.3 ps, W8 +6.95 ps, both on L6 at ``baec1ab``).
 
 ECO E4
 ------
@@ -115,7 +115,7 @@ fast hold +7.4 ps, SLVT 2.88% -> 2.97% of instances.
 Leakage by threshold voltage
 ----------------------------
 
-W8's power report (``power/instances.tsv`` of the run, typical corner) gives 5.35 mW of leakage: 5.16 mW in the 40
+W8's power report (on L6 at ``baec1ab``; ``power/instances.tsv`` of the run, typical corner) gives 5.35 mW of leakage: 5.16 mW in the 40
 SRAMs (0.129 mW each, from the macro's view), 0.17 mW in the LVT cells, 0.03 mW in the SLVT cells (2.88% of
 instances) and nothing in the RVT taps and fillers. A swap of slack-rich LVT cells to RVT could save at most the
 0.17 mW of those cells, 0.16% of the total, so none was made.
