@@ -327,3 +327,47 @@ During the reset and the clear, the gate is open exactly while the lanes and the
 In shift mode (``scan_en`` high) the gate's test enable opens it, so every macro is clocked in every shift cycle, as all 40 were in 1.0. Its enable, write, address and data inputs come only from registers, through logic. In the netlist those registers are in the chains, so the macros take writes of shifted values at shifted addresses, and their contents are not kept across a shift. The RTL has no chains (``scan_out`` is tied to zero until stitching), so an RTL simulation with ``scan_en`` high only opens the gates. The workload holds ``scan_en`` low and gives no shift cycles.
 
 One read is not captured. A definition read is issued whenever a start is offered and the intake holds an entry (``definition_start``), even when that entry is not taken: it may be held for its applied count, absorbed, pending, or blocked by a full queue or a definition write. With the gate, each such read now costs a clocked cycle. The workload has none: 2,048 reads per lane is exactly 512 updates x 4. The SRAM access check holds each class's reads and writes per update on the sustained span to the figures above, within 0.02, so a read issued in every cycle fails it.
+Spare cells
+-----------
+
+From release 1.2 the core carries spare cells, so that a logic fix found after tape-out can be wired in the metal layers alone. A fix of the kind that this design would need (a missed enable term, a wrong compare bit, a state that must be held one cycle longer) takes a few gates and at most one or two flip-flops near the logic that it corrects. The spares therefore stand in small clusters of the same contents, spread so that every standard cell has a cluster within a short wire.
+
+Each cluster holds the following cells, all LVT. None is a sequential SLVT cell or the smallest drive of a NAND, NOR, AOI or OAI function, so the late kit update withdraws none of them and a fix made after it can still use every spare. LVT adds nothing to the SLVT share.
+
+=========== ===================== ======= ==========================================================
+Kind        Cell                  Count   Inputs tied
+=========== ===================== ======= ==========================================================
+inverter    ``INVx1``             2       low
+inverter    ``INVx4``             1       low
+buffer      ``BUFx2``             1       low
+buffer      ``BUFx4``             1       low
+NAND        ``NAND2x1``           1       high
+NOR         ``NOR2x1``            1       high
+AOI         ``AOI21x1``           1       high
+AOI         ``AOI22x1``           1       high
+OAI         ``OAI21x1``           1       high
+OAI         ``OAI22x1``           1       high
+2:1 mux     ``AO22x1``            1       high
+XOR         ``XOR2x1``            1       high
+XNOR        ``XNOR2x1``           1       high
+scan flop   ``SDFHx1``            2       low (``CLK``, ``D``, ``SE``, ``SI``)
+clock gate  ``ICGx2``             1       low (``CLK``, ``ENA``, ``SE``)
+tie         ``TIELOx1``           1       drives the cluster's low inputs
+tie         ``TIEHIx1``           1       drives the cluster's high inputs
+=========== ===================== ======= ==========================================================
+
+The library has no 2:1 mux, so the mux kind is an ``AO22x1``, which forms a mux with one of the cluster's inverters on the select. The two ``INVx1`` allow an inverter pair in one net. The table is ``flow/spares.txt``, which the flow and the spare check both read.
+
+The core holds 63 clusters, 1,197 cells in all (1,071 spares and 126 ties). Against the 102,104 placed cells of release 1.1 that is 1.17%, within the 0.5% to 2% that a block of this size usually carries. Each cluster serves one fix of the size above, and a larger fix draws on the clusters around it. Clusters are sited by rule from the macro columns:
+
+* every strip between macro columns (the walker strip and the eight lane strips) holds two clusters north of the spine and two south of it, at the quarter points of each half;
+* the spine holds two rows of ten clusters, at its quarter points, under the west end (beside the ``upd_``, ``clk`` and ``rst_n`` pins), under the walker strip and under each lane strip;
+* the east band holds seven clusters spaced evenly over the core's height, beside the sequencer, the ``imp_`` pins and the time-of-day logic under the ``tod_`` pins.
+
+The ``scan_`` pins on the south edge are served by the south clusters of the lane strips. From every standard cell's centre the Manhattan distance to the centre of the nearest spare of each kind must be at most 36 um. The sites give at most about 31 um (half a strip's width and a quarter of its half-height, or half the spine's cluster pitch and a quarter of its height), and the cells of a cluster lie within 3 um of its site.
+
+Every input of a spare is tied to its cluster's ``TIELOx1`` or ``TIEHIx1``, and no output is connected. The flip-flops' clock pins are tied low with their other inputs. A fix that uses one connects its ``CLK`` to the nearest leaf net of the clock tree, so no spare flip-flop adds to the tree's load, skew or power until it is used. The spare flip-flops are kept off the scan chains, so the chains, their order and the shift patterns stay as in release 1.1. A flip-flop brought into use by a fix stays off the chains unless the fix also rewires ``SI``, which is tied and can be. The clock gate's ``CLK``, ``ENA`` and ``SE`` are tied low, so ``GCLK`` stays low.
+
+With every input held, a spare draws only leakage on the workload, about 33 nW a cluster and 2.1 uW for the 63 clusters in the typical Liberty at the tied input states (the flip-flops 3.2 nW each, the clock gate 4.4 nW, an ``INVx1`` 0.5 nW). No spare is on the clock tree, so they add no clock power.
+
+The place stage puts the spares in after global placement and scan stitching, ahead of repair and legalization, at the first free run of sites nearest each cluster's site: flip-flops, clock gate and ties in one row, gates in the row beside it. They are placed locked, so legalization, the clock tree's placement and the repairs move other cells around them and never move them. The cells and their tie nets are marked dont-touch, so repair neither resizes nor buffers them. The tree builder does not see the spare flip-flops, because their clock pins are on a tie net, and no timing path passes through a spare. Every spare's instance name is ``spare_<cluster>_<label>`` (``spare_lane3_north_0_inv1_1``), the name that a later fix lists, and no other instance name starts with ``spare_``.
