@@ -15,6 +15,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 source flow/scan_stitch.tcl
 
+# spares go in after stitching, so no chain takes their flops, and ahead of legalization, which clears their sites
+source flow/spares.tcl
+
 estimate_parasitics -placement
 repair_design
 # setup repair before the tree, because the merge into the held output registers and the ingress decode behind

@@ -134,7 +134,9 @@ proc report_clock_spread {file_name} {
         set sinks {}
         foreach pin [get_pins -hierarchical */CLK] {
             set cell [get_property [get_property $pin instance] ref_name]
-            if {![string match SDFH* $cell] || [lsearch -exact [get_full_name [get_property $pin clocks]] $clock] < 0} {
+            # the spare flip-flops' clock pins are tied, so they carry no clock
+            set clocks [get_property $pin clocks]
+            if {![string match SDFH* $cell] || $clocks eq "" || [lsearch -exact [get_full_name $clocks] $clock] < 0} {
                 continue
             }
             lappend sinks [get_full_name $pin]
