@@ -590,8 +590,9 @@ foreach name {VDD VSS} {
 judge "supply pins" $supply_ok [join $supply ", "]
 
 # scan chains, traced through the netlist and held to the chain file
+# spare flip-flops stay off the chains by plan, and are counted apart
 proc is_scan_flop {inst} {
-    return [expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm QN] ne "NULL"}]
+    return [expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm QN] ne "NULL" && ![string match spare_* [$inst getName]]}]
 }
 
 proc source_of {net} {
@@ -747,15 +748,18 @@ foreach inst [$block getInsts] {
     }
 }
 set unscanned 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} {
         incr unscanned
+    } elseif {[string match spare_* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+        incr spare_flops
     }
 }
 judge "scan chain count" [expr {[dict size $lengths] == $target_chains && [llength $chain_faults] == 0}] \
     [expr {[llength $chain_faults] ? [join [lrange $chain_faults 0 5] "; "] : "$target_chains chains from scan_in to scan_out, as in the chain file"}]
 judge "scan coverage" [expr {$on_chain == $scan_flops && $unscanned == 0}] \
-    "$on_chain of $scan_flops scan flops on chains, $unscanned flops without scan"
+    "$on_chain of $scan_flops scan flops on chains, $unscanned flops without scan, $spare_flops spare flops off the chains"
 
 set domain_ok 1
 set core_lengths {}
@@ -783,11 +787,17 @@ judge "scan balance" [expr {$spread <= 0.10}] \
     [format "clk chains %d to %d flops (%.1f%% spread)" $shortest $longest [expr {100 * $spread}]]
 
 # scan enable reaches every SE and every clock gate's test enable through buffers only
+# a spare's SE is tied by plan until a fix uses it
 set enable_faults 0
 set enable_pins 0
+set spare_enables 0
 foreach inst [$block getInsts] {
     set se [$inst findITerm SE]
     if {$se eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_enables
         continue
     }
     incr enable_pins
@@ -796,7 +806,7 @@ foreach inst [$block getInsts] {
         incr enable_faults
     }
 }
-judge "scan enable" [expr {$enable_pins > 0 && $enable_faults == 0}] "$enable_pins enable pins, $enable_faults not driven from scan_en through buffers"
+judge "scan enable" [expr {$enable_pins > 0 && $enable_faults == 0}] "$enable_pins enable pins, $enable_faults not driven from scan_en through buffers, $spare_enables spare pins tied"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]

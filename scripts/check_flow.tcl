@@ -98,16 +98,34 @@ judge "sdc" [expr {!$sdc_error && [llength $unmatched] == 0}] \
     [expr {$sdc_error ? "reading $sdc_file failed: $sdc_message" : [llength $unmatched] ? "matching nothing: [join [lrange $unmatched 0 5] {; }]" : "every name in $sdc_file matches"}]
 
 # check_setup also lists registers that only a set_max_delay from an input times, so each listed end is tried
+# a pin held by a tie cell carries neither clock nor data, as the spare flip-flops' clock pins
+proc tied {name} {
+    set iterm [$::block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        return 0
+    }
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 with_output_to_variable setup_text {check_setup -verbose -unconstrained_endpoints -no_clock}
 set unconstrained {}
+set tied_pins 0
 foreach line [split $setup_text \n] {
     if {[regexp {^\s+(\S+/\S+)\s*$} $line -> pin] && [llength [find_timing_paths -to [get_pins $pin] -path_delay max]] == 0} {
-        lappend unconstrained $pin
+        if {[tied $pin]} {
+            incr tied_pins
+        } else {
+            lappend unconstrained $pin
+        }
     }
 }
 set unclocked [regexp -all {no clock} $setup_text]
 judge "constrained" [expr {[llength $unconstrained] == 0 && $unclocked == 0}] \
-    [expr {[llength $unconstrained] || $unclocked ? "[llength $unconstrained] unconstrained endpoints ([join [lrange $unconstrained 0 3] {, }]), $unclocked warnings of registers without a clock" : "every endpoint is timed and every register clocked"}]
+    [expr {[llength $unconstrained] || $unclocked ? "[llength $unconstrained] unconstrained endpoints ([join [lrange $unconstrained 0 3] {, }]), $unclocked warnings of registers without a clock" : "every endpoint is timed and every register clocked, $tied_pins pins held by tie cells"}]
 
 # placement and macros
 # check_placement stops with an error where it finds faults
