@@ -12,7 +12,9 @@ foreach {variable name} {start_dir ECO_START kit_dir ECO_KIT eco_dir ECO_BUILD} 
 file mkdir $eco_dir/reports
 
 # margins
-set setup_margin 20.0
+# the repair runs on global-route estimates, and the ECO of release 1.1 lost 2.7 ps of its 20 ps when its nets were
+# routed again, so the repair aims 5 ps higher
+set setup_margin 25.0
 set hold_margin 3.0
 set late_net_length 40.0
 set late_net_layers M6-M7
