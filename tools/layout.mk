@@ -25,10 +25,10 @@ $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/1_synth.v constrai
 	grep '^floorplan:\|scan swap:' $(BUILD)/logs/2_floorplan.log
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def $(BUILD)/scan_chains_place.tsv &: $(BUILD)/2_floorplan.odb constraints/func.sdc \
-		$(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl
+		$(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/spares.tcl flow/spares.txt
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(LAYOUT_RUN) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1 || { tail -20 $(BUILD)/logs/3_place.log; exit 1; }
-	grep '^scan stitch:\|^worst slack\|^tns' $(BUILD)/logs/3_place.log
+	grep '^scan stitch:\|^spares:\|^worst slack\|^tns' $(BUILD)/logs/3_place.log
 
 $(BUILD)/4_cts.odb $(BUILD)/4_cts.def $(BUILD)/scan_chains.tsv &: $(BUILD)/3_place.odb constraints/func.sdc $(LAYOUT_TIMING) \
 		$(wildcard tools/hooks/cts*.tcl) flow/cts.tcl flow/scan_trace.tcl flow/scan_reorder.tcl
@@ -44,6 +44,16 @@ $(BUILD)/5_route.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/reports/5_
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(LAYOUT_RUN) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }
 	grep '^route:\|^hold buffers:\|^worst slack\|^tns\|^slack:\|^sram clocks:\|^clock ' $(BUILD)/logs/5_route.log
+
+# the clock trees of the routed layout, timed on a new extraction at every corner
+.PHONY: clock-report
+
+clock-report: $(BUILD)/reports/clock_tree.rpt
+
+$(BUILD)/reports/clock_tree.rpt: $(BUILD)/5_route.odb constraints/func.sdc $(LAYOUT_TIMING) flow/clock_report.tcl
+	mkdir -p $(BUILD)/logs
+	$(LAYOUT_RUN) flow/clock_report.tcl > $(BUILD)/logs/clock_report.log 2>&1 || { tail -20 $(BUILD)/logs/clock_report.log; exit 1; }
+	grep '^clock' $(BUILD)/logs/clock_report.log
 
 $(BUILD)/rail_cuts.tcl: flow/rail_cuts.py
 	mkdir -p $(BUILD)/logs
@@ -63,26 +73,32 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/merge_gds.py
 
 picture: doc/layout.png doc/layout_routed.png doc/layout_units.png
 
+# OpenROAD draws these, because laypnr takes save_image but writes no file and still exits with 0.
+# the old picture goes first, so that a run that draws nothing fails here
 doc/layout.png: $(BUILD)/3_place.def flow/picture.tcl
+	rm -f $@
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_place.def PICTURE_FILE=$@ \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	test -s $@ || { tail -5 $(BUILD)/logs/picture.log; echo "no picture written to $@"; exit 1; }
 
 doc/layout_routed.png: $(BUILD)/6_final.def flow/picture.tcl
+	rm -f $@
 	QT_QPA_PLATFORM=offscreen PICTURE_VIEW=routed PICTURE_DEF=$(BUILD)/6_final.def PICTURE_FILE=$@ \
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture_routed.log 2>&1 || { tail -20 $(BUILD)/logs/picture_routed.log; exit 1; }
+	test -s $@ || { tail -5 $(BUILD)/logs/picture_routed.log; echo "no picture written to $@"; exit 1; }
 
 doc/layout_units.png: $(BUILD)/6_final.def flow/picture_units.py
 	mkdir -p $(BUILD)/logs
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -z -nc -r flow/picture_units.py -rd def_file=$(BUILD)/6_final.def -rd out=$@ \
 		-rd platform=$(FLOW_HOME)/platforms/asap7 > $(BUILD)/logs/picture_units.log 2>&1 || { tail -20 $(BUILD)/logs/picture_units.log; exit 1; }
 
-# the check reads the layout with OpenROAD, which takes no database of the place and route tool
-CHECK_FLOORPLAN = $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+# floorplan check
+CHECK_FLOORPLAN = $(LAYPNR) -no_splash -exit scripts/check_floorplan.tcl
 
 check-floorplan: $(BUILD)/3_place.def $(BUILD)/2_floorplan.def $(BUILD)/scan_chains_place.tsv
 	CHECK_DEF=$(BUILD)/3_place.def CHECK_FLOORPLAN_DEF=$(BUILD)/2_floorplan.def CHECK_CHAINS=$(BUILD)/scan_chains_place.tsv \
 		$(CHECK_FLOORPLAN) > $(BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
-		grep -v '^\[INFO\|^PASS' $(BUILD)/logs/check_floorplan.log; exit $$status
+		grep -v '^\[INFO\|^PASS\|^read \|^generated-by' $(BUILD)/logs/check_floorplan.log; exit $$status
 
 # each case damages a copy of the placed layout and must fail the item that it names
 check-floorplan-bad: $(BUILD)/3_place.def $(BUILD)/2_floorplan.def $(BUILD)/scan_chains_place.tsv
@@ -99,8 +115,8 @@ check-floorplan-bad: $(BUILD)/3_place.def $(BUILD)/2_floorplan.def $(BUILD)/scan
 		echo "$$case: fails $$item as it should"; \
 	done
 
-# the flow's own check reads the final DEF with OpenROAD and the router's reports, and spares what signoff/pending lists
-CHECK_FLOW = $(OPENROAD) -no_splash -exit scripts/check_flow.tcl
+# the flow's own check reads the final DEF and the router's reports, and spares what signoff/pending lists
+CHECK_FLOW = $(LAYPNR) -no_splash -exit scripts/check_flow.tcl
 CHECK_FLOW_INPUTS := $(BUILD)/6_final.def $(BUILD)/reports/5_route_drc.rpt $(BUILD)/reports/6_final_slack.rpt \
 	$(BUILD)/reports/6_final_wiring.rpt signoff/pending
 
