@@ -12,7 +12,7 @@ include tools/layout.mk
 include tools/equivalence.mk
 include checks/checks.mk checks/access.mk
 include model/model.mk
-include checks/kit.mk tools/eco.mk checks/eco.mk tools/handoff.mk
+include checks/kit.mk tools/eco.mk checks/eco.mk checks/spares.mk tools/handoff.mk tools/spare_fix.mk
 
 RTL := $(sort $(wildcard rtl/*.v))
 
@@ -56,8 +56,10 @@ ci:
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 6
 
+# the kit is made ahead of the checks and the ECO, since both read it and would otherwise write it side by side
 ci-after-layout:
 	$(MAKE) final
+	$(MAKE) kit
 	$(MAKE) -j 3 --output-sync=recurse ci-layout ci-checks ci-eco
 
 ci-layout:
@@ -69,7 +71,8 @@ equivalence-final: $(BUILD)/6_final.v
 
 ci-checks:
 	$(MAKE) -j 4 --output-sync=target check-floorplan check-floorplan-bad scan-shift scan-shift-bad four-state \
-		four-state-bad check-vt check-vt-bad sram-access sram-access-bad stale-readback mutant-tests
+		four-state-bad check-vt check-vt-bad sram-access sram-access-bad stale-readback mutant-tests check-spares \
+		check-spares-bad
 
 # the kit update and the ECO on the layout that the steps above routed, under the same failure rules
 ci-eco:

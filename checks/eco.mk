@@ -9,13 +9,14 @@ ECO_NETLIST = $(ECO_BUILD)/7_eco.v
 
 eco-checks:
 	$(MAKE) -j 4 --output-sync=target eco-flow-check check-kit-eco check-kit-eco-bad check-vt-eco check-vt-eco-bad \
-		check-frozen-floorplan check-frozen-floorplan-bad scan-shift-eco scan-shift-eco-bad four-state-eco four-state-eco-bad
+		check-frozen-floorplan check-frozen-floorplan-bad scan-shift-eco scan-shift-eco-bad four-state-eco four-state-eco-bad \
+		check-spares-eco
 
 # the frozen flow's own check on the ECO's layout and reports: wiring, antennas, supply, router DRC and slack
 eco-flow-check: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/reports/7_eco_slack.rpt signoff/pending
 	CHECK_DEF=$(ECO_BUILD)/7_eco.def CHECK_REPORTS=$(ECO_BUILD)/reports CHECK_LEVEL=ips_eco \
 		CHECK_DRC_REPORT=7_eco_drc.rpt CHECK_SLACK_REPORT=7_eco_slack.rpt CHECK_WIRING_REPORT=7_eco_wiring.rpt \
-		$(OPENROAD) -no_splash -exit scripts/check_flow.tcl > $(ECO_BUILD)/logs/check_flow.log 2>&1; status=$$?; \
+		$(CHECK_FLOW) > $(ECO_BUILD)/logs/check_flow.log 2>&1; status=$$?; \
 		grep '^FAIL\|^OPEN\|^NOTE\|passed,\|^Error' $(ECO_BUILD)/logs/check_flow.log; exit $$status
 
 # withdrawn cells, by the kit update's own check
