@@ -266,6 +266,42 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $index input ports buffered"
 
+# port buffers ahead of clock gates
+# the tree builder hung the ingress gates' clock pins 46 ps earlier in layout L7 than in L6, and the enable behind
+# upd_data then met its gating check by 8 ps at the slow corner, with no cell on its path that a larger drive
+# quickens but the port buffer. Where a port-path gate's enable has under the margin, the port buffers on its worst
+# paths take a stronger SLVT drive, one a round. A buffer ahead of the gate's clock pin took the gate's registers
+# later as well, and the layout then needed 520 more hold buffers (layout L16 against L17).
+set port_gate_margin 40.0
+set port_gate_rounds 8
+set strong_port_buffer BUFx4_ASAP7_75t_SL
+set strengthened {}
+foreach gate $port_gates {
+    set enable [get_pins $gate/ENA]
+    set before [get_property $enable slack_max]
+    for {set round 0} {$round < $port_gate_rounds && [get_property $enable slack_max] < $port_gate_margin} {incr round} {
+        set path [lindex [find_timing_paths -scenes slow -to $enable -path_delay max] 0]
+        set buffer ""
+        foreach pin [[$path path] pins] {
+            set name [get_full_name [get_property $pin instance]]
+            if {![get_property $pin is_port] && [string match port_buffer_* $name]} {
+                set buffer $name
+            }
+        }
+        if {$buffer eq "" || [get_property [get_cells $buffer] ref_name] eq $strong_port_buffer} {
+            break
+        }
+        unset_dont_touch [get_cells $buffer]
+        replace_cell [get_cells $buffer] $strong_port_buffer
+        set_dont_touch [get_cells $buffer]
+        lappend strengthened $buffer
+    }
+    if {$before < $port_gate_margin} {
+        puts [format "cts: enable of %s from %.1f to %.1f ps" $gate $before [get_property $enable slack_max]]
+    }
+}
+puts "cts: [llength $strengthened] port buffers at $strong_port_buffer"
+
 # repair at the slow and fast corners
 # scan_en leaves its case analysis for the design repair, or the slew of its tree would go unseen. hold waits for
 # the global routes: the tree's wires read differently there, and a repair on placement estimates had spent about

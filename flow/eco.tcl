@@ -319,6 +319,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+source flow/gating.tcl
+size_gating_paths slow $setup_margin 10
 # hold repair pads ends that meet hold narrowly, so it runs only where an end falls under the margin
 set worst_hold [tcl::mathfunc::min {*}[lmap corner {slow typical fast} {corner_slack $corner min}]]
 if {$worst_hold < $hold_margin} {

@@ -204,7 +204,7 @@ proc move_clear {inst sbox} {
         }
         set next_clear 1
         foreach via [cut_conflicts $next] {
-            if {![dict exists $removed $via]} {
+            if {$via eq $sbox || ![dict exists $removed $via]} {
                 set next_clear 0
             }
         }
@@ -228,6 +228,7 @@ proc move_clear {inst sbox} {
 set mirrored 0
 set moved 0
 set kept 0
+set kept_beside {}
 set bare 0
 foreach rail $rails {
     lassign $rail rx0 ry0 rx1 ry1
@@ -298,9 +299,77 @@ foreach rail $rails {
     if {$staying eq {}} {
         set staying [lindex $order 0]
         incr kept
+        lappend kept_beside [list $staying [dict get $removed $staying] $on_rail]
     }
     dict unset removed $staying
 }
+
+# vias kept by mirroring their cells
+# a via goes only where mirroring the cells beside it cannot clear it. taken out freely, the short VSS rails between
+# the SRAM columns lost three vias of four, and a clock buffer at a rail's end drew its current through 5 um of M1.
+set culprits {}
+foreach inst [$block getInsts] {
+    foreach sbox [cut_conflicts $inst] {
+        dict lappend culprits $sbox $inst
+    }
+}
+set rescued 0
+set turned_total 0
+foreach sbox [dict keys $removed] {
+    set cells {}
+    foreach inst [lsort -unique [dict get $culprits $sbox]] {
+        if {$sbox in [cut_conflicts $inst]} {
+            lappend cells $inst
+        }
+    }
+    set changes {}
+    set clear 1
+    foreach inst $cells {
+        # locked cells, the spares among them, stay as placed
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            set clear 0
+            break
+        }
+        set location [$inst getLocation]
+        lappend changes [list $inst [$inst getOrient] $location]
+        $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+        $inst setLocation {*}$location
+        if {![clears_via $inst $sbox]} {
+            set clear 0
+            break
+        }
+    }
+    if {$clear} {
+        foreach inst $cells {
+            foreach other [cut_conflicts $inst] {
+                dict lappend culprits $other $inst
+            }
+        }
+        dict unset removed $sbox
+        incr rescued
+        incr turned_total [llength $cells]
+        continue
+    }
+    foreach change [lreverse $changes] {
+        lassign $change inst orient location
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+    }
+}
+puts "route: $rescued rail vias kept by mirroring $turned_total cells"
+
+# a via kept beside a cut goes again where the mirroring above kept another on its rail
+foreach entry $kept_beside {
+    lassign $entry sbox corner on_rail
+    foreach other $on_rail {
+        if {$other ne $sbox && ![dict exists $removed $other]} {
+            dict set removed $sbox $corner
+            incr kept -1
+            break
+        }
+    }
+}
+
 dict for {sbox corner} $removed {
     lassign $corner vx0 vy0
     set key "[expr {$vx0 - $keepout}] [expr {$vy0 - $keepout}]"

@@ -93,6 +93,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
+# the enables of the ingress gates behind upd_data read +8 ps at the slow corner in layout L7
+source flow/gating.tcl
+size_gating_paths slow 30.0 10
 # the time-of-day inputs' budget counts from the clock pin of one capture flop, and the other leaves of the short
 # tod_clk tree reach theirs up to 6 ps later, which the margin above leaves to chance: sign-off read +3.8 ps on
 # tod_gray in layout L5. Within tod_clk alone, hold repair takes 6 ps more than the constraint's own uncertainty,
@@ -131,7 +134,40 @@ source flow/v0_keepouts.tcl
 # detailed route
 run_hook detailed_route
 detailed_route -output_drc $result_dir/reports/5_route_drc.rpt -verbose 1
+
+# ends short of hold
+# the repair on routed wires pads hundreds of ends once it pads any: at hold margins of 5 and 6 ps it spent 830 and
+# 920 more buffers than at 2 ps (layouts L12 and L8). The few ends under the target on the routed wires, sequencer
+# FIFOs behind lane 3's output stage and the input stages of lane 7 in layout L7, take the target as extra hold
+# uncertainty at their clock pins for that repair alone. Sign-off read those hops 1.5 ps under this stage.
+set hold_target 8.0
+if {![regexp {set_clock_uncertainty -hold ([0-9.]+) \[get_clocks clk\]} $sdc_text -> clk_hold_uncertainty]} {
+    error "route: $sdc_file gives clk no hold uncertainty"
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $result_dir/5_2_detail_route.spef
+read_spef $result_dir/5_2_detail_route.spef
+set short_clocks {}
+foreach path_end [find_timing_paths -scenes fast -path_delay min -slack_max $hold_target -group_path_count 1000 \
+        -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    set clock_pin [get_pins -quiet [get_full_name [get_property $pin instance]]/CLK]
+    if {$clock_pin ne ""} {
+        lappend short_clocks $clock_pin
+    }
+}
+set short_clocks [lsort -unique $short_clocks]
+puts "route: [llength $short_clocks] registers under $hold_target ps of hold on the routed wires"
+if {[llength $short_clocks] > 0} {
+    set_clock_uncertainty -hold [expr {$clk_hold_uncertainty + $hold_target}] $short_clocks
+}
 run_hook route_repair
+if {[llength $short_clocks] > 0} {
+    unset_clock_uncertainty -hold $short_clocks
+}
 write_db $result_dir/5_2_detail_route.odb
 
 # fill
