@@ -12,7 +12,8 @@ eco: $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v $(ECO_BUILD)/7_eco.gds
 # the kit's list of withdrawn cells stands for the whole update, which one rule writes
 $(ECO_BUILD)/7_eco.odb $(ECO_BUILD)/7_eco.def $(ECO_BUILD)/7_eco.v $(ECO_BUILD)/reports/7_eco_slack.rpt &: \
 		$(ECO_START)/5_route.odb $(ECO_START)/reports/6_final_slack.rpt $(ECO_KIT)/withdrawn.txt \
-		constraints/func.sdc flow/settings.tcl flow/timing_reports.tcl flow/eco.tcl $(wildcard tools/hooks/eco*.tcl)
+		constraints/func.sdc flow/settings.tcl flow/timing_reports.tcl flow/eco.tcl flow/gating.tcl \
+		$(wildcard tools/hooks/eco*.tcl)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(ECO_RUN) flow/eco.tcl > $(ECO_BUILD)/logs/7_eco.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/7_eco.log; exit 1; }
 	grep '^eco:' $(ECO_BUILD)/logs/7_eco.log

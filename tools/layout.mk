@@ -39,7 +39,7 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def $(BUILD)/scan_chains.tsv &: $(BUILD)/3_pla
 # the route stage rebuilds the M4 tracks, so its DEF is the one to stream and check
 $(BUILD)/5_route.odb $(BUILD)/6_final.def $(BUILD)/6_final.v $(BUILD)/reports/5_route_drc.rpt \
 		$(BUILD)/reports/6_final_slack.rpt $(BUILD)/reports/6_final_wiring.rpt &: $(BUILD)/4_cts.odb constraints/func.sdc $(LAYOUT_TIMING) \
-		$(wildcard tools/hooks/*route*.tcl) flow/route.tcl flow/rail_vias.tcl $(BUILD)/rail_cuts.tcl \
+		$(wildcard tools/hooks/*route*.tcl) flow/route.tcl flow/gating.tcl flow/rail_vias.tcl $(BUILD)/rail_cuts.tcl \
 		flow/v0_keepouts.tcl $(BUILD)/v0_keepouts.tcl
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	$(LAYOUT_RUN) flow/route.tcl > $(BUILD)/logs/5_route.log 2>&1 || { tail -20 $(BUILD)/logs/5_route.log; exit 1; }
