@@ -93,7 +93,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
-# the enables of the ingress gates behind upd_data read +8 ps at the slow corner in layout L7
+# the paths into the sequencer's store gates gain up to 55 ps here, the ingress gates' none (layout L17)
 source flow/gating.tcl
 size_gating_paths slow 30.0 10
 # the time-of-day inputs' budget counts from the clock pin of one capture flop, and the other leaves of the short
