@@ -27,6 +27,7 @@ unit_colours = {
     "tod": "#e050b0",
     "spine": "#262626",
     "tool": "#9c9c9c",
+    "spare": "#00d8ff",
     "unknown": "#d2d2d2",
 }
 for lane, colour in enumerate(lane_colours):
@@ -176,6 +177,8 @@ core_y1 = max(row[2] / units_per_micron + sites[row[0]][1] for row in rows)
 
 # unit of an instance name
 def unit_of(name):
+    if name.startswith("spare_"):
+        return "spare"
     match = re.match(r"u_lane\[(\d+)\]\.", name)
     if match:
         return f"lane{match.group(1)}"
@@ -460,7 +463,7 @@ for lane in range(8):
     swatch(column + 80 * lane, top + 24, lane_colours[lane], f"lane {lane}")
 legend_rows = [
     [("walker", "fan-out walker", 140), ("ingress", "ingress", 100), ("fifo", "sequencer FIFOs", 150),
-     ("output", "sequencer merge, output", 200)],
+     ("output", "sequencer merge, output", 200), ("spare", "spare cells", 120)],
     [("tod", "time of day", 120), ("spine", "spine pipe stages", 160),
      ("tool", "other: clock tree, hold, buffers, reset sync", 300), ("unknown", "unnamed, no unit found", 200)]]
 for number, entries in enumerate(legend_rows):
