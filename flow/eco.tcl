@@ -319,8 +319,10 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# the port buffers, which the flow holds dont-touch, may take a stronger drive here: the new kit took 5.5 ps from the
+# gating check of the ingress tail gate behind upd_data in E6, where no other cell on the path gains by its drive
 source flow/gating.tcl
-size_gating_paths slow $setup_margin 10
+size_gating_paths slow $setup_margin 10 port_buffer_*
 # hold repair pads ends that meet hold narrowly, so it runs only where an end falls under the margin
 set worst_hold [tcl::mathfunc::min {*}[lmap corner {slow typical fast} {corner_slack $corner min}]]
 if {$worst_hold < $hold_margin} {

@@ -22,7 +22,8 @@ proc stronger_cells {master} {
     return $found
 }
 
-proc size_gating_paths {scene margin rounds} {
+# cells held dont-touch whose names match free_pattern may be resized too
+proc size_gating_paths {scene margin rounds {free_pattern ""}} {
     set enables {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
@@ -52,6 +53,10 @@ proc size_gating_paths {scene margin rounds} {
                 }
                 set best [get_property $end_pin slack_max]
                 set best_cell $cell
+                set freed [expr {$free_pattern ne "" && [string match $free_pattern [get_full_name $inst]]}]
+                if {$freed} {
+                    unset_dont_touch $inst
+                }
                 foreach candidate [stronger_cells $cell] {
                     if {[catch {replace_cell $inst $candidate}]} {
                         break
@@ -63,6 +68,9 @@ proc size_gating_paths {scene margin rounds} {
                     }
                 }
                 catch {replace_cell $inst $best_cell}
+                if {$freed} {
+                    set_dont_touch $inst
+                }
                 if {$best_cell ne $cell} {
                     incr resized
                 }

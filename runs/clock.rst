@@ -122,7 +122,35 @@ buffers answer, but the count moved by several hundred with each tree in release
 section Hold buffers). Only a built tree can give it. The SRAM gates would need their taps chosen again for the 15 to
 30 ps lead, and the block's insertion delay in the timing models, which the chip balances to, would change.
 
-None of these trees was built. Not run: the report on a layout of release 1.2, which does not exist yet, and
-sign-off's own clock check on L4 and L6 in this work (its figures are those of W4 and W8). The report's checks were
-seen to fail on a copy of L6 whose ``6_final_clocks.rpt`` read a mean 5 ps off, on an unrouted database in place of
-``5_route.odb`` (the extraction stops on its faults) and on a folder without ``5_route.odb``.
+None of these trees was built. Not run: sign-off's own clock check on L4 and L6 in this work (its figures are those
+of W4 and W8). The report's checks were seen to fail on a copy of L6 whose ``6_final_clocks.rpt`` read a mean 5 ps
+off, on an unrouted database in place of ``5_route.odb`` (the extraction stops on its faults) and on a folder
+without ``5_route.odb``.
+
+Release 1.2
+-----------
+
+Layout L20 of release 1.2 (``runs/spares.rst``), the report of ``make clock-report`` on its routed database:
+
+========================================= ========== ========== ==========
+``clk`` in L20, ps                        slow       typical    fast
+========================================= ========== ========== ==========
+register insertion delay, mean            373.1      283.5      233.1
+least                                     344.7      265.4      218.2
+greatest                                  400.1      300.2      246.0
+spread                                    55.3       34.7       27.8
+SRAM clock pins, mean (40)                342.5      259.6      213.0
+clock gate clock pins, mean               317.3      243.0      201.4
+setup skew between flops                  81.1       55.8       44.2
+hold skew between flops                   -78.6      -55.6      -44.6
+setup skew over all ends                  183.9      137.7      111.5
+========================================= ========== ========== ==========
+
+The tree holds 3,043 buffers (3,033 BUFx12 and 10 BUFx24), no inverters and 837 clock gates, 9 to 12 levels deep
+to the register clock pins (222 registers at 12), with 260 buffers that drive one or two cells, 12.35 pF of wire
+and 20.83 pF of pins at the late corner. ``tod_clk`` is two levels of 6 buffers, 68.4, 49.4 and 38.7 ps deep. The
+insertion delay at the slow corner is 49 ps under L6's. The tree stage's scripts differ from L6's only at the port
+buffers ahead of clock gates, so the shallower tree is the tree builder's own answer to the placement around the
+spares. The worst setup path between registers at
+the slow corner runs from ``u_lane[3].u_unit.u_write_buffer.read_pointer[0]`` to ``credit_free[2]`` at +14.0 ps,
+with the launch clock at 394.1 ps late and the capture at 341.2 ps early, 9 levels each, and a CRPR of 15.1 ps.
