@@ -32,11 +32,22 @@ L5  scan-out paths free of a lone inverter         dc13398   GDS         +13.6  
 E4  ECO on L5 with the updated kit                 dc13398   GDS         +14.3  0     +4.3   0        .     .         ``power.rst``
 L6  hold repair within tod_clk 6 ps deeper         dc13398   GDS         +15.3  0     +7.3   0        0     47,315    ``power.rst``
 E5  ECO on L6 with the updated kit                 dc13398   GDS         +17.3  0     +7.4   0        .     .         ``power.rst``
+L7  spare cells in the place stage                 dc13398   GDS         +8.3   0     +3.9   0        .     .         ``spares.rst``
+L20 closure around the spares, rail vias kept      dc13398   GDS         +10.8  0     +8.6   0        .     .         ``spares.rst``
+E7  ECO on L20 with the updated kit                dc13398   GDS         +16.1  0     +8.6   0        .     .         ``spares.rst``
 === ============================================== ========= =========== ====== ===== ====== ======== ===== ========= ==================
 
 Commits of the scripts behind each flow run: S1 and P1 ``90e8643``; R1 to R6 were steps of the tree and route scripts that were not committed one by one, and their end state, R7, is ``0f569a8``; L1 ``25770fb``; L2 ``d42866b``; L3 ``030237f``; L4 ``e161b55`` (the keep-outs of ``3e26896`` and the routed setup margin), the same layout rebuilt from a fresh clone of ``020412b``; E1 the ECO scripts of ``9e2c14f`` on a copy of the layout of ``ae356bc``; E2 the ECO stage as CI runs it at ``a3522f1``, on L3; E3 the ECO stage of ``make signoff`` in the fresh clone of ``020412b``, on L4. Whole runs: W1 by commit ``1cdcbfa`` on the layout of ``ae356bc``; W2 on L3, recorded in ``829cf12``; W3 on E2, recorded in ``35b507f``; W4 and W5 under the release bars in the ``make signoff`` of the fresh clone of ``020412b``, on L4 and E3. W4s and W5s, after the release: ``signoff run signoff/ips.toml --only slack --record`` on ``build/ips`` (L4) and the same for ``signoff/ips_eco.toml`` on ``build/ips_eco`` (E3, equal to the clone's), commit ``6f4fa34``, which wrote setup and hold into ``runs/signoff.csv`` (+24.6 / +5.5 ps and +24.6 / +5.8 ps, as W4 and W5); the file's other rows are W2's and W3's.
 
 Release 1.1: G1 to G6, G6h, L5 and L6 are the flow runs of ``power.rst``, each named there with its scripts' commit; L5 is ``8e2eeae`` and E4 the ECO stage of the same commit on L5; L6 is ``baec1ab`` and E5 its ECO stage on L6. W6 and W7 are whole runs with ``--record`` on L5 and E4, made from the build folder of ``8e2eeae``; W8 and W9 the same on L6 and E5 from the build folder of ``baec1ab``, and they wrote ``runs/signoff.csv`` anew, with no row of an earlier run left. W10 and W11 are the release runs of ``make release`` in a fresh clone of the release commit ``5a41210``, on the layout and ECO that the clone built, equal to L6 and E5 bit for bit. The RTL of release 1.1 is frozen at ``dc13398``.
+
+Release 1.2: L7 to L20 are the flow runs of ``spares.rst``, each of the route stage at 8 threads on the placement of
+L7 (the tree stage again where its row says so). L8 to L19 ran in scratch copies of the scripts, which were not
+committed one by one, and the table in ``spares.rst`` gives what each changed. L20 is built by commit ``d6faf29`` (its scripts first stood at
+``7cd1651``) and E7 is the ECO stage of ``d6faf29`` on L20, E6 that of ``7cd1651``. X1 is ``--only
+slack,electrical`` on L7. F1 is ``make spare-fix`` on L20 and T1 the trial configuration's run on it. W12 and W13
+are whole runs with ``--record`` on L20 and E7 from the build folder of ``d6faf29``. The RTL is still that of
+``dc13398``.
 
 RTL freeze: the RTL is frozen at commit ``b3765da``, after the first whole sign-off run called for no RTL change. The RTL column names the commit whose RTL the netlist was synthesized from. The first placement and the first two tree runs used a netlist of the same units before the last walker edit. Synthesis slack is the tool's own estimate, which spends spare time on area.
 
