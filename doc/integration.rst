@@ -130,12 +130,12 @@ M9    1.6 um at 21.6 um, vertical         supply pins
 
 Each M1 rail meets the M5 straps through via stacks; where a cell's own V1 cut stands too near, the rail's via there is taken out, but every rail keeps at least one. M5 reaches M8 through via stacks of one cut column and at most three rows, whose M7 pads stand on free tracks, and M8 reaches M9 at a cut pitch of 0.114 um. ``VDD`` and ``VSS`` have 16 M9 pins each, 1.6 um wide, from y = 1.071 to 214.659 um. The ``VSS`` pins start at x = 2.28 um and the ``VDD`` pins at x = 13.08 um, each at a pitch of 21.6 um.
 
-The block takes the whole 3% static IR-drop limit within itself, so the chip must feed every M9 pin with no drop of its own. IR drop of the chip's grid adds to the block's, so a chip that shares the limit must tighten the block's share, and the block must then be signed off again against it. The static drop is taken at the workload's power, instance by instance, and each SRAM draws there what the power figure below gives it. The whole sign-off run of release 1.1 (layout L6, run W8) measured a static drop of 2.57% (18.0 mV) with both supplies fed at their 16 M9 pins each, and 2.58% (18.1 mV) on the ECO after the kit update (run W9); release 1.0 read 2.16% (15.1 mV, run W4).
+The block takes the whole 3% static IR-drop limit within itself, so the chip must feed every M9 pin with no drop of its own. IR drop of the chip's grid adds to the block's, so a chip that shares the limit must tighten the block's share, and the block must then be signed off again against it. The static drop is taken at the workload's power, instance by instance, and each SRAM draws there what the power figure below gives it. The whole sign-off run of release 1.1 (layout L6, run W8) measured a static drop of 2.57% (18.0 mV) with both supplies fed at their 16 M9 pins each, and 2.58% (18.1 mV) on the ECO after the kit update (run W9); release 1.0 read 2.16% (15.1 mV, run W4). From release 1.2 the route stage keeps every M1 rail via that mirroring the cells beside it clears, and layout L20 reads 1.26% (8.8 mV, run W12) and its ECO 1.27% (8.9 mV, run W13).
 
 Power
 -----
 
-Each SRAM's clock is gated to its accesses from release 1.1, so an SRAM that is not read or written takes no clock edge. On the workload of the testbench (``test=workload``), the whole sign-off run of release 1.1 (run W8) gave 106.7 mW at the typical corner, 78.0 mW of it in the SRAMs, against 217.1 mW for release 1.0 (run W4). The README gives both by component.
+Each SRAM's clock is gated to its accesses from release 1.1, so an SRAM that is not read or written takes no clock edge. On the workload of the testbench (``test=workload``), the whole sign-off run of release 1.1 (run W8) gave 106.7 mW at the typical corner, 78.0 mW of it in the SRAMs, against 217.1 mW for release 1.0 (run W4). Release 1.2 reads 107.15 mW (run W12), the spare cells drawing only their leakage. The README gives the figures by component.
 
 The sign-off power figure of an SRAM has two parts. One is the stated 1.4 mW of the requirements, which the project's limits add to every SRAM whatever its activity (56.0 mW for the 40). The other is the macro view's own energy at the workload's activity: 1.345 pJ on each edge of its clock pin, a little on each toggling input, and 0.129 mW of leakage. In 1.0 every SRAM was clocked in every cycle, so the second part came to 3.29 mW and each SRAM drew about 4.7 mW. In 1.1 it follows the SRAM's accesses, which the plan's section on SRAM clock gating derives and counts. The static drop is taken with the same figure for each SRAM. These figures are estimates, because the SRAM has a typical view only.
 
@@ -145,3 +145,5 @@ Sign-off
 Both levels are signed off at release 1.0, commit ``020412b``. In a fresh clone of that commit, ``make signoff`` under the release bars gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W4: setup +24.6 ps at SS, hold +5.5 ps at FF, static drop 2.16%) and for ``signoff/ips_eco.toml`` on the ECO of that layout with the updated kit (run W5: setup +24.6 ps at SS_update, hold +5.8 ps at FF_update, static drop 2.17%), and built the hand-off views of both levels, whose checks passed. The targets table of the README gives each figure with its run and commit.
 
 Release 1.1 is commit ``5a41210``: in ``make release`` from a fresh clone of it, both levels gave ``SIGNOFF PASS`` under the release bars (runs W10 and W11). Before those runs, on layout L6 and its ECO E5 (scripts of commit ``baec1ab``, RTL of ``dc13398``), the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W8: setup +23.3 ps at SS, hold +6.95 ps at FF, static drop 2.57%, 106.7 mW) and for ``signoff/ips_eco.toml`` (run W9: setup +18.7 ps at SS_update, hold +6.96 ps at FF_update, static drop 2.58%, 106.6 mW).
+
+Release 1.2 adds 1,197 spare cells in 63 clusters for metal-only fixes, each with its inputs tied and its output open, named ``spare_<cluster>_<label>`` (the plan's section on spare cells). It is not yet released. On layout L20 and its ECO E7 (scripts of commit ``d6faf29``, RTL of ``dc13398``) the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W12: setup +25.0 ps at SS, hold +7.46 ps at FF, static drop 1.26%, 107.15 mW) and for ``signoff/ips_eco.toml`` (run W13: setup +27.9 ps at SS_update, hold +7.80 ps at FF_update, static drop 1.27%, 107.16 mW). Pins, pin order, outline, macro places and the M7 reservation are those of releases 1.0 and 1.1.

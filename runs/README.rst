@@ -95,4 +95,10 @@ W10 layout L6, ``make release`` in a fresh clone of       PASS under ``--release
     ``5a41210``, ``--release``                            applicable (lock: no lock beside the clone)
 W11 ECO E5 on L6, ``signoff/ips_eco.toml``, the same      PASS under ``--release``: 30 passed, 4 not  ``power.rst``
     ``make release``                                      applicable
+W12 layout L20 of ``d6faf29``, ``--record``               PASS: 28 passed, 6 not applicable; wrote    ``spares.rst``
+                                                          18 figures to ``runs/signoff.csv``
+W13 ECO E7 on L20, ``signoff/ips_eco.toml``, ``--record`` PASS: 29 passed, 5 not applicable; wrote    ``spares.rst``
+                                                          18 figures to ``runs/signoff.csv``
+T1  the metal-only fix F1 on L20,                         PARTIAL: frozen 4 of 4, routing 6 of 6, drc ``spares.rst``
+    ``signoff/spare_fix.toml``, ``--only``                3 of 3; nothing else run
 === ===================================================== =========================================== =================

@@ -129,3 +129,109 @@ SRAMs of lanes 5 and 6, whose scan flops in two rows still leave it one via, and
 mV. The figures of that layout come from ``--only power,ir`` and ``--only slack,electrical`` runs; its DRC was not
 run. In L20 the route stage keeps 1,928 vias by mirroring 2,023 cells and takes out 1,027, and one via stays beside
 a cut, on a rail where no via could be cleared.
+
+ECO after the kit update
+------------------------
+
+Release 1.1's ECO repaired setup to its 20 ps margin on global-route estimates and lost 2.7 ps when its 124 nets
+were routed again (E5, +17.3 ps in the flow, +18.7 ps in W9). The ECO now aims at 25 ps. On L20 the new kit starts
+at +1.0 ps at the slow corner, on a write buffer's read pointer into ``credit_free[2]`` over a 71 um net:
+
+.. code-block:: text
+
+   eco: start, new kit: slow setup 1.0 ps hold 28.2 ps
+   eco: late at the slow corner: 7.8 ps upd_data[91] -> u_ingress.u_tail_gate.u_cell/ENA, long nets port_buffer_1418852 42 um
+
+E6 (scripts of ``7cd1651``) mended the pointer path but left the gating check of the ingress tail gate at +7.9 ps in
+the flow, and sign-off's timing checks alone on it read +19.5 ps at SS_update on that end (``--only
+slack,electrical``): the new kit took 5.5 ps from it, and the ECO's repair, like the route stage's, takes no gating
+check for an end. The ECO's gating step may now give the port buffers on such paths a stronger drive, which the
+flow otherwise holds dont-touch (E7, ``d6faf29``):
+
+.. code-block:: text
+
+   gating check at u_ingress.u_tail_gate.u_cell/ENA: 9.3 to 16.9 ps
+   gating check at u_ingress.u_head_gate.u_cell/ENA: 16.4 to 19.9 ps
+   eco: cells added 713, resized 1313, removed 0, of 117162 in the start
+   eco: ECO, new kit: slow setup 16.1 ps hold 28.2 ps
+
+=============================== ============== ============== ==============
+Figure                          E5 (1.1)       E6             E7
+=============================== ============== ============== ==============
+start on the new kit, SS        -2.5 ps        +1.0 ps        +1.0 ps
+after the ECO, SS, flow         +17.3 ps       +7.9 ps        +16.1 ps
+hold, FF, flow                  +7.4 ps        +8.6 ps        +8.6 ps
+cells added, resized            0, 126         713, 1,309     713, 1,313
+nets routed again               124            2,418          2,437
+withdrawn cells left            0              0              0
+SLVT share, before and after    2.88%, 2.97%   5.59%, .       5.59%, 7.05%
+=============================== ============== ============== ==============
+
+The 25 ps aim has the repair buffer many more paths than 1.1's ECO did: the 713 cells that it adds are its own
+buffers and inverters (430 BUFx3, 201 BUFx6f, 62 inverters, 20 larger buffers), and no spare differs between L20
+and E7 in cell, place or connection. ``make eco-checks`` on E7 passed: the flow check, withdrawn cells, Vt,
+frozen floorplan, scan shift, four-state and the spare check, each with its damaged copies, and the ECO netlist
+proved ``EQUIVALENT``.
+
+A metal-only fix in the spares
+------------------------------
+
+``make spare-fix`` runs ``flow/spare_fix.tcl`` on the routed database of the frozen level: for each line of
+``flow/spare_fix.txt``, a net and the spare cells that go into it from its driver on, it takes the nearest free spare
+of each cell to the net's loads, moves its inputs off the cluster's tie net, chains the spares in and puts every
+load of the net behind the last. The touched nets lose their wires and are routed again; no cell is placed,
+resized or added, and fill stays as it was. The stage stops if any cell moved, changed or came in. Its layout goes
+to ``build/ips_fix``, outside the release.
+
+The rehearsal puts a pair of inverters into one net of lane 2 (``_010232_``, ``u_lane[2].u_unit.definition_word[1]``
+to its loads) and one of lane 5 (``_005513_``, ``u_lane[5].u_unit.g_slot[0].value[0]``), which keeps the function.
+On L20 (F1, scripts of ``7cd1651``):
+
+.. code-block:: text
+
+   spare fix: spare_lane2_south_1_inv1_1 (INVx1_ASAP7_75t_L) at 119.448 64.260 um into _010232_
+   spare fix: spare_lane2_south_1_inv1_0 (INVx1_ASAP7_75t_L) at 119.286 64.260 um into _010232_
+   spare fix: spare_lane5_north_0_inv1_1 (INVx1_ASAP7_75t_L) at 217.512 151.200 um into _005513_
+   spare fix: spare_lane5_north_0_inv1_0 (INVx1_ASAP7_75t_L) at 217.350 151.200 um into _005513_
+   spare fix: 8 nets to route, 4 of them new
+   spare fix: 0 router violations left
+   spare fix: 0 cells added, moved, changed or removed
+
+``signoff/spare_fix.toml`` includes the locked limits of ``ips`` and keeps ``base_layers``, ``pins``, ``pin_order``
+and ``outline`` of L20's final DEF. Its run T1 (``--only frozen,routing`` on its own out folder, then ``--only drc``
+on another) read:
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 319 s
+   PASS  routing      6 of 6 items passed, 823 s
+   figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 511, router_violations 0
+   PASS  drc          3 of 3 items passed, 2150 s
+   figures: drc_violations 0, drc_stock_markers 109503
+
+The router moved the wires of 511 nets, the 8 touched ones and their neighbours, as it does in any ECO route. The
+trial's timing was not judged. The two nets were chosen on L8, on placement estimates, where their loads had about
+600 ps of setup slack at the slow corner.
+
+Sign-off
+--------
+
+Whole runs with ``--record`` from the build folder of ``d6faf29`` wrote ``runs/signoff.csv`` anew:
+
+======================== ======================== ========================
+Figure                   W12, ``ips`` on L20      W13, ``ips_eco`` on E7
+======================== ======================== ========================
+verdict                  SIGNOFF PASS, 28 passed  SIGNOFF PASS, 29 passed
+setup, SS                +25.0 ps                 +27.9 ps (SS_update)
+hold, FF, both modes     +7.46 ps                 +7.80 ps (FF_update)
+power                    107.15 mW                107.16 mW
+of it SRAMs, clock       78.0, 11.73 mW           77.7, 11.87 mW
+static drop              1.26% (8.8 mV)           1.27% (8.9 mV)
+placed cells             102,728                  103,441
+DRC, router              0, 0                     0, 0
+frozen                   not applicable           6 of 6
+======================== ======================== ========================
+
+Structure passed with no ``[[allow]]`` entry, since it named none of the spares. The power check reads 0.45 mW
+above W8 (Open in the README): the SRAMs, the registers and the logic draw as in W8, leakage rises by 0.04 mW, and
+the clock by 0.53 mW, with a tree of 3,043 buffers against L6's 1,797.
