@@ -46,7 +46,9 @@ L7 (the tree stage again where its row says so). L8 to L19 ran in scratch copies
 committed one by one, and the table in ``spares.rst`` gives what each changed. L20 is built by commit ``d6faf29`` (its scripts first stood at
 ``7cd1651``) and E7 is the ECO stage of ``d6faf29`` on L20, E6 that of ``7cd1651``. X1 is ``--only
 slack,electrical`` on L7. F1 is ``make spare-fix`` on L20 and T1 the trial configuration's run on it. W12 and W13
-are whole runs with ``--record`` on L20 and E7 from the build folder of ``d6faf29``. The RTL is still that of
+are whole runs with ``--record`` on L20 and E7 from the build folder of ``d6faf29``; W14 and W15 the release runs of
+``make release`` in a fresh clone of the release commit ``795d68f``, whose layout and ECO equal L20 and E7 bit for
+bit. The RTL is still that of
 ``dc13398``.
 
 RTL freeze: the RTL is frozen at commit ``b3765da``, after the first whole sign-off run called for no RTL change. The RTL column names the commit whose RTL the netlist was synthesized from. The first placement and the first two tree runs used a netlist of the same units before the last walker edit. Synthesis slack is the tool's own estimate, which spends spare time on area.
@@ -99,6 +101,10 @@ W12 layout L20 of ``d6faf29``, ``--record``               PASS: 28 passed, 6 not
                                                           18 figures to ``runs/signoff.csv``
 W13 ECO E7 on L20, ``signoff/ips_eco.toml``, ``--record`` PASS: 29 passed, 5 not applicable; wrote    ``spares.rst``
                                                           18 figures to ``runs/signoff.csv``
+W14 layout L20, ``make release`` in a fresh clone of     PASS under ``--release``: 29 passed, 5 not  ``spares.rst``
+    ``795d68f``, ``--release``                            applicable; record 20 of 20, lock compared
+W15 ECO E7 on L20, ``signoff/ips_eco.toml``, the same     PASS under ``--release``: 30 passed, 4 not  ``spares.rst``
+    ``make release``                                      applicable
 T1  the metal-only fix F1 on L20,                         PARTIAL: frozen 4 of 4, routing 6 of 6, drc ``spares.rst``
     ``signoff/spare_fix.toml``, ``--only``                3 of 3; nothing else run
 === ===================================================== =========================================== =================

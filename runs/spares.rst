@@ -235,3 +235,8 @@ frozen                   not applicable           6 of 6
 Structure passed with no ``[[allow]]`` entry, since it named none of the spares. The power check reads 0.45 mW
 above W8 (Open in the README): the SRAMs, the registers and the logic draw as in W8, leakage rises by 0.04 mW, and
 the clock by 0.53 mW, with a tree of 3,043 buffers against L6's 1,797.
+
+Release 1.2 is commit ``795d68f``. ``make release`` in a fresh clone of it, beside the lock, rebuilt L20 and E7 bit
+for bit (final DEF and netlist of each) and gave ``SIGNOFF PASS`` under the release bars at both levels, W14 (29
+passed, 5 not applicable, record 20 of 20) and W15 (30 passed, 4 not applicable), with every own check of ``make
+signoff`` passed, in 65 minutes.
