@@ -146,4 +146,4 @@ Both levels are signed off at release 1.0, commit ``020412b``. In a fresh clone 
 
 Release 1.1 is commit ``5a41210``: in ``make release`` from a fresh clone of it, both levels gave ``SIGNOFF PASS`` under the release bars (runs W10 and W11). Before those runs, on layout L6 and its ECO E5 (scripts of commit ``baec1ab``, RTL of ``dc13398``), the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W8: setup +23.3 ps at SS, hold +6.95 ps at FF, static drop 2.57%, 106.7 mW) and for ``signoff/ips_eco.toml`` (run W9: setup +18.7 ps at SS_update, hold +6.96 ps at FF_update, static drop 2.58%, 106.6 mW).
 
-Release 1.2 adds 1,197 spare cells in 63 clusters for metal-only fixes, each with its inputs tied and its output open, named ``spare_<cluster>_<label>`` (the plan's section on spare cells). It is not yet released. On layout L20 and its ECO E7 (scripts of commit ``d6faf29``, RTL of ``dc13398``) the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W12: setup +25.0 ps at SS, hold +7.46 ps at FF, static drop 1.26%, 107.15 mW) and for ``signoff/ips_eco.toml`` (run W13: setup +27.9 ps at SS_update, hold +7.80 ps at FF_update, static drop 1.27%, 107.16 mW). Pins, pin order, outline, macro places and the M7 reservation are those of releases 1.0 and 1.1.
+Release 1.2 adds 1,197 spare cells in 63 clusters for metal-only fixes, each with its inputs tied and its output open, named ``spare_<cluster>_<label>`` (the plan's section on spare cells). Release 1.2 is commit ``795d68f``, whose ``make release`` in a fresh clone gave ``SIGNOFF PASS`` under the release bars at both levels (runs W14 and W15). On layout L20 and its ECO E7 (scripts of commit ``d6faf29``, RTL of ``dc13398``) the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W12: setup +25.0 ps at SS, hold +7.46 ps at FF, static drop 1.26%, 107.15 mW) and for ``signoff/ips_eco.toml`` (run W13: setup +27.9 ps at SS_update, hold +7.80 ps at FF_update, static drop 1.27%, 107.16 mW). Pins, pin order, outline, macro places and the M7 reservation are those of releases 1.0 and 1.1.
