@@ -182,9 +182,9 @@ Records of kind 0 leave in non-decreasing trigger number j, compared modulo 2^16
 Where requests meet
 -------------------
 
-================================================ ======================================================================
-Case                                             Outcome
-================================================ ======================================================================
+================================================= ======================================================================
+Case                                              Outcome
+================================================= ======================================================================
 two leg updates to one leg                        applied in stream order, each with its own trigger number
 leg update against a computation reading that leg the computation reads the state before the update or after it, never a mix; if it read the state before, it is dropped and the implied recomputed
 two invalidations of one implied                  one computation serves both if it starts after the second update was applied; otherwise the first result is dropped
@@ -206,7 +206,7 @@ read of a lane of ``LANES`` or more, or a bank    answered with a readback recor
 of 8 or more
 dependency entry with a lane of ``LANES`` or more ignored
 implied with no valid slot                        never published; its stale bit is clear once its lane is idle
-================================================ ======================================================================
+================================================= ======================================================================
 
 Flow control
 ------------

@@ -22,7 +22,7 @@ Sequencer        ``ips_sequencer`` one 4-entry result FIFO per lane, merge by tr
                                    stamp, readback insertion, two-entry output buffer
 Time of day      ``ips_tod_sync``  capture of ``tod_gray``, synchronizers into ``clk``, Gray-to-binary
                                    conversion, time-valid flag, reset request and acknowledge
-Wrappers         ``ips_sram_256x64``, ``ips_clock_gate``, ``ips_sync_cell``, ``ips_pipe``
+Wrappers         several           ``ips_sram_256x64``, ``ips_clock_gate``, ``ips_sync_cell``, ``ips_pipe``
 ================ ================= =====================================================================
 
 ``ips_pipe`` is a spine register stage with no reset. Its sources drive their valid bits low during the core reset, which lasts far longer than any pipe, so the stages come out of reset empty.
@@ -200,16 +200,16 @@ Size
 
 The first synthesis at eight lanes gave 85,894 cells, 31,016 of them flip-flops, 797 clock gates and 40 SRAMs. A lane costs about 7,450 cells, so five lanes would give about 63,600 cells and ten about 100,800. Eight lanes are the only count that gives the 40 SRAMs of the requirements, and come nearest to 80,000 placed cells, so ``LANES`` is 8.
 
-============================ ========== ============ ========
-Unit                         Flip-flops Other cells  SRAMs
-============================ ========== ============ ========
-ingress                      468        1,120        0
-walker                       1,461      5,290        8
-each lane                    2,760      4,520 to 4,800 4
-sequencer                    5,441      9,434        0
-time of day                  154        224          0
-spine stages                 1,409      1,165        0
-============================ ========== ============ ========
+============================ ========== =============== ========
+Unit                         Flip-flops Other cells     SRAMs
+============================ ========== =============== ========
+ingress                      468        1,120           0
+walker                       1,461      5,290           8
+each lane                    2,760      4,520 to 4,800  4
+sequencer                    5,441      9,434           0
+time of day                  154        224             0
+spine stages                 1,409      1,165           0
+============================ ========== =============== ========
 
 The lanes hold more flip-flops than first planned (2,760 against 2,400), mostly in the write buffer (848), the recompute queue (512) and the stale and pending bits (512). Placement adds scan-enable buffers, taps and repair, for 92,627 placed cells and 14,394 taps.
 

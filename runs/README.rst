@@ -99,9 +99,9 @@ W11 ECO E5 on L6, ``signoff/ips_eco.toml``, the same      PASS under ``--release
     ``make release``                                      applicable
 W12 layout L20 of ``d6faf29``, ``--record``               PASS: 28 passed, 6 not applicable; wrote    ``spares.rst``
                                                           18 figures to ``runs/signoff.csv``
-W13 ECO E7 on L20, ``signoff/ips_eco.toml``, ``--record`` PASS: 29 passed, 5 not applicable; wrote    ``spares.rst``
-                                                          18 figures to ``runs/signoff.csv``
-W14 layout L20, ``make release`` in a fresh clone of     PASS under ``--release``: 29 passed, 5 not  ``spares.rst``
+W13 ECO E7 on L20, ``signoff/ips_eco.toml``,              PASS: 29 passed, 5 not applicable; wrote    ``spares.rst``
+    ``--record``                                          18 figures to ``runs/signoff.csv``
+W14 layout L20, ``make release`` in a fresh clone of      PASS under ``--release``: 29 passed, 5 not  ``spares.rst``
     ``795d68f``, ``--release``                            applicable; record 20 of 20, lock compared
 W15 ECO E7 on L20, ``signoff/ips_eco.toml``, the same     PASS under ``--release``: 30 passed, 4 not  ``spares.rst``
     ``make release``                                      applicable

@@ -130,7 +130,8 @@ without ``5_route.odb``.
 Release 1.2
 -----------
 
-Layout L20 of release 1.2 (``runs/spares.rst``), the report of ``make clock-report`` on its routed database:
+Layout L20 of release 1.2 (``runs/spares.rst``, built by ``7cd1651``), the report of ``make clock-report`` of
+``d6faf29`` on its routed database:
 
 ========================================= ========== ========== ==========
 ``clk`` in L20, ps                        slow       typical    fast

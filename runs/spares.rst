@@ -25,15 +25,22 @@ L13 as L10, only where launch and capture stand over 40 um   +8.1    +7.8    6,4
 L14 west lanes' output stages behind clock buffers of their  +13.0   +7.8    7,188 no
     own
 L15 hold margin on global routes 4.5 ps, not 2               +7.9    +3.9    5,837 no
-L16 port-path gates' clock pins behind a buffer of their own, +13.2   +8.8    6,528 no
-    and L17's hold target
-L17 registers under 8 ps of hold on the routed wires take     +8.1    +8.6    6,007 the target
+L16 port-path gates' clock pins behind a buffer of their     +13.2   +8.8    6,528 no
+    own, and L17's hold target
+L17 registers under 8 ps of hold on the routed wires take    +8.1    +8.6    6,007 the target
     8 ps more hold uncertainty for the routed repair alone
-L18 port buffers on the worst paths into port-path gates at   +11.3   +8.1    5,598 all
+L18 port buffers on the worst paths into port-path gates at  +11.3   +8.1    5,598 all
     BUFx4 SLVT, L17's target, routed hold margin 1 ps
-L19 L17 with a routed hold margin of 1 ps                     +8.1    +8.2    5,936 the margin
-L20 L18 with rail vias kept by mirroring (Static drop below) +10.8   +8.6    5,587 the layout of 1.2
+L19 L17 with a routed hold margin of 1 ps                    +8.1    +8.2    5,936 the margin
+L20 L18 with rail vias kept by mirroring (Static drop)       +10.8   +8.6    5,587 the layout of 1.2
 === ======================================================== ======= ======= ===== ===========================
+
+Scripts: L7 ran the place-stage step that ``dd925d0`` commits, with its tie cells then labelled ``low`` and
+``high`` (renamed before that commit, since a cell and its tie net shared a name), on the other scripts of
+``33c3507``. L8 to L19 ran scratch copies of the tree and route stages on L7's placement, each with the change that
+its row gives, between ``dd925d0`` and ``02bbcda``; they were not committed. L20 is built by ``7cd1651``, and
+``d6faf29`` builds the same layout bit for bit (its change lies in the ECO). X1 read L7 with the sign-off
+configuration of ``33c3507``.
 
 In L7 legalization moved cells off the sites that the clusters took after global placement, so the tree and the
 repairs that followed differ from L6's throughout. Its route stage read setup +8.3
@@ -109,8 +116,8 @@ are not mirrored. A via that was kept beside a cut, so that its rail would keep 
 kept another on the rail. A check of L6's final DEF, every cell's rail cuts against every rail via left, also found
 one pair closer than 30 nm: to keep a rail's last via, the route stage had swapped a flop with its neighbour, whose
 own cuts then met the same via, because the swap judged the neighbour against every via but the one that it was
-clearing. It now judges that one too. On L6, which has no spares, built again with the mirroring and the swap check
-at 4 threads:
+clearing. It now judges that one too. On L6, which has no spares, built again at 4 threads from ``33c3507`` with
+the mirroring and the swap check that ``02bbcda`` commits (without its rules for locked cells and kept vias):
 
 ======================== ==================== ==================== ====================
 Figure                   L4 (``020412b``)     L6 (``33c3507``)     L6 with the changes
@@ -164,8 +171,11 @@ hold, FF, flow                  +7.4 ps        +8.6 ps        +8.6 ps
 cells added, resized            0, 126         713, 1,309     713, 1,313
 nets routed again               124            2,418          2,437
 withdrawn cells left            0              0              0
-SLVT share, before and after    2.88%, 2.97%   5.59%, .       5.59%, 7.05%
+SLVT share, before and after    2.88%, 2.97%   5.59%, not run 5.59%, 7.05%
 =============================== ============== ============== ==============
+
+E5 ran the ECO scripts of ``baec1ab`` on L6, E6 those of ``7cd1651`` and E7 those of ``d6faf29`` on L20. E6's
+SLVT share after the ECO was not measured.
 
 The 25 ps aim has the repair buffer many more paths than 1.1's ECO did: the 713 cells that it adds are its own
 buffers and inverters (430 BUFx3, 201 BUFx6f, 62 inverters, 20 larger buffers), and no spare differs between L20
@@ -198,7 +208,7 @@ On L20 (F1, scripts of ``7cd1651``):
    spare fix: 0 cells added, moved, changed or removed
 
 ``signoff/spare_fix.toml`` includes the locked limits of ``ips`` and keeps ``base_layers``, ``pins``, ``pin_order``
-and ``outline`` of L20's final DEF. Its run T1 (``--only frozen,routing`` on its own out folder, then ``--only drc``
+and ``outline`` of L20's final DEF (configuration of ``7db9688``, unchanged at ``d6faf29``). Its run T1 (``--only frozen,routing`` on its own out folder, then ``--only drc``
 on another) read:
 
 .. code-block:: text
