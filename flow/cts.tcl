@@ -51,8 +51,32 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: [llength $port_gates] clock gates on port paths at ICGx5: [join $port_gates {, }]"
+# spares stand free while the tree is built and go back to their sites after it
+# with the spares locked in the rows the tree builder made leaves of 8 to 13 registers: 3,043 buffers in layout L20
+# against 2,184 with the same placement and the spares free, and 1,797 in L6, which had none. The spares keep their
+# dont_touch, so the tree uses and resizes none of them; the few that it moves aside go back, and legalization moves
+# the tree's cells off them.
+set spare_sites {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+        dict set spare_sites $inst [list [$inst getLocation] [$inst getOrient]]
+        $inst setPlacementStatus PLACED
+    }
+}
 run_hook cts
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] {*}$tree_options
+set spares_moved 0
+dict for {inst site} $spare_sites {
+    lassign $site location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        incr spares_moved
+    }
+    $inst setOrient $orient
+    $inst setLocation {*}$location
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+puts "cts: [dict size $spare_sites] spares free for the tree, $spares_moved of them put back on their sites"
 estimate_parasitics -placement
 
 # SRAM clock taps

@@ -317,9 +317,12 @@ set rescued 0
 set turned_total 0
 foreach sbox [dict keys $removed] {
     set cells {}
-    foreach inst [lsort -unique [dict get $culprits $sbox]] {
-        if {$sbox in [cut_conflicts $inst]} {
-            lappend cells $inst
+    # a via whose cells the pass above mirrored or moved may have none beside it now, and stays
+    if {[dict exists $culprits $sbox]} {
+        foreach inst [lsort -unique [dict get $culprits $sbox]] {
+            if {$sbox in [cut_conflicts $inst]} {
+                lappend cells $inst
+            }
         }
     }
     set changes {}

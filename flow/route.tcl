@@ -135,6 +135,23 @@ source flow/v0_keepouts.tcl
 run_hook detailed_route
 detailed_route -output_drc $result_dir/reports/5_route_drc.rpt -verbose 1
 
+# a call of the router that ends with violations left can be followed by another, which goes on from its wires:
+# layout L21 kept four in one knot of the walker's read logic after the first call and none after the second
+proc route_violations {report} {
+    set stream [open $report]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+set route_calls 1
+set route_calls_most 3
+while {[set violations [route_violations $result_dir/reports/5_route_drc.rpt]] > 0 && $route_calls < $route_calls_most} {
+    puts "route: $violations violations after call $route_calls of the detailed router, which goes on from its wires"
+    incr route_calls
+    detailed_route -output_drc $result_dir/reports/5_route_drc.rpt -verbose 1
+}
+puts "route: [route_violations $result_dir/reports/5_route_drc.rpt] violations after $route_calls call(s) of the detailed router"
+
 # ends short of hold
 # the repair on routed wires pads hundreds of ends once it pads any: at hold margins of 5 and 6 ps it spent 830 and
 # 920 more buffers than at 2 ps (layouts L12 and L8). The few ends under the target on the routed wires, sequencer
@@ -168,6 +185,8 @@ run_hook route_repair
 if {[llength $short_clocks] > 0} {
     unset_clock_uncertainty -hold $short_clocks
 }
+# nets whose wires the router's last call left faulty are routed again
+run_hook route_wiring
 write_db $result_dir/5_2_detail_route.odb
 
 # fill
