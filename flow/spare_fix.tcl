@@ -146,9 +146,26 @@ dict for {name net} $touched {
 puts "spare fix: [dict size $touched] nets to route, $added_nets of them new"
 global_route -end_incremental
 detailed_route -output_drc $fix_dir/reports/5_route_drc.rpt -verbose 1
-set drc_report [open $fix_dir/reports/5_route_drc.rpt]
-puts "spare fix: [regexp -all -line {^\s*violation type} [read $drc_report]] router violations left"
-close $drc_report
+
+# a call of the router that ends with violations can be followed by another, which goes on from its wires: on layout
+# L24 the first call left six; the stage stops if any are left after three
+proc fix_route_violations {report} {
+    set stream [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+    return $count
+}
+set fix_route_calls 1
+while {[set violations [fix_route_violations $fix_dir/reports/5_route_drc.rpt]] > 0 && $fix_route_calls < 3} {
+    puts "spare fix: $violations router violations after call $fix_route_calls, routed on from its wires"
+    incr fix_route_calls
+    detailed_route -output_drc $fix_dir/reports/5_route_drc.rpt -verbose 1
+}
+set violations [fix_route_violations $fix_dir/reports/5_route_drc.rpt]
+puts "spare fix: $violations router violations left"
+if {$violations > 0} {
+    error "spare fix: the route of the change left $violations violations"
+}
 
 # no cell may have moved, changed or come in
 set end_cells [cell_states]
