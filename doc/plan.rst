@@ -370,4 +370,4 @@ Every input of a spare is tied to its cluster's ``TIELOx1`` or ``TIEHIx1``, and 
 
 With every input held, a spare draws only leakage on the workload, about 33 nW a cluster and 2.1 uW for the 63 clusters in the typical Liberty at the tied input states (the flip-flops 3.2 nW each, the clock gate 4.4 nW, an ``INVx1`` 0.5 nW). No spare is on the clock tree, so they add no clock power.
 
-The place stage puts the spares in after global placement and scan stitching, ahead of repair and legalization, at the first free run of sites nearest each cluster's site: flip-flops, clock gate and ties in one row, gates in the row beside it. They are placed locked, so legalization, the clock tree's placement and the repairs move other cells around them and never move them. The cells and their tie nets are marked dont-touch, so repair neither resizes nor buffers them. The tree builder does not see the spare flip-flops, because their clock pins are on a tie net, and no timing path passes through a spare. Every spare's instance name is ``spare_<cluster>_<label>`` (``spare_lane3_north_0_inv1_1``), the name that a later fix lists, and no other instance name starts with ``spare_``.
+The place stage puts the spares in after global placement and scan stitching, ahead of repair and legalization, at the first free run of sites nearest each cluster's site: flip-flops, clock gate and ties in one row, gates in the row beside it. They are placed locked, so legalization and the repairs move other cells around them and never move them. The tree stage alone frees them while the tree is built, since locked spares kept the tree builder to leaves of 8 to 13 registers and 3,043 buffers in layout L20 (0.5 mW more clock power than release 1.1), and then puts each back on its site, locks it again and legalizes the tree's cells off it; no spare ends anywhere but on its site. The cells and their tie nets are marked dont-touch, so repair neither resizes nor buffers them. The tree builder does not see the spare flip-flops, because their clock pins are on a tie net, and no timing path passes through a spare. Every spare's instance name is ``spare_<cluster>_<label>`` (``spare_lane3_north_0_inv1_1``), the name that a later fix lists, and no other instance name starts with ``spare_``.

@@ -35,6 +35,11 @@ E5  ECO on L6 with the updated kit                 dc13398   GDS         +17.3  
 L7  spare cells in the place stage                 dc13398   GDS         +8.3   0     +3.9   0        .     .         ``spares.rst``
 L20 closure around the spares, rail vias kept      dc13398   GDS         +10.8  0     +8.6   0        .     .         ``spares.rst``
 E7  ECO on L20 with the updated kit                dc13398   GDS         +16.1  0     +8.6   0        .     .         ``spares.rst``
+L21 tree leaves aim at a 45 ps slew                dc13398   GDS         +30.6  0     +8.0   0        .     .         ``spares.rst``
+L22 the same at 48 ps                              dc13398   global      .      .     .      .        .     .         ``spares.rst``
+L23 spares free while the tree is built            dc13398   GDS         +13.5  0     +8.0   0        .     .         ``spares.rst``
+L24 L21 and L23 together                           dc13398   GDS         +19.5  0     +8.2   0        .     .         ``spares.rst``
+E8  ECO on L24 with the updated kit                dc13398   GDS         +25.4  0     +7.2   0        .     .         ``spares.rst``
 === ============================================== ========= =========== ====== ===== ====== ======== ===== ========= ==================
 
 Commits of the scripts behind each flow run: S1 and P1 ``90e8643``; R1 to R6 were steps of the tree and route scripts that were not committed one by one, and their end state, R7, is ``0f569a8``; L1 ``25770fb``; L2 ``d42866b``; L3 ``030237f``; L4 ``e161b55`` (the keep-outs of ``3e26896`` and the routed setup margin), the same layout rebuilt from a fresh clone of ``020412b``; E1 the ECO scripts of ``9e2c14f`` on a copy of the layout of ``ae356bc``; E2 the ECO stage as CI runs it at ``a3522f1``, on L3; E3 the ECO stage of ``make signoff`` in the fresh clone of ``020412b``, on L4. Whole runs: W1 by commit ``1cdcbfa`` on the layout of ``ae356bc``; W2 on L3, recorded in ``829cf12``; W3 on E2, recorded in ``35b507f``; W4 and W5 under the release bars in the ``make signoff`` of the fresh clone of ``020412b``, on L4 and E3. W4s and W5s, after the release: ``signoff run signoff/ips.toml --only slack --record`` on ``build/ips`` (L4) and the same for ``signoff/ips_eco.toml`` on ``build/ips_eco`` (E3, equal to the clone's), commit ``6f4fa34``, which wrote setup and hold into ``runs/signoff.csv`` (+24.6 / +5.5 ps and +24.6 / +5.8 ps, as W4 and W5); the file's other rows are W2's and W3's.
@@ -48,8 +53,11 @@ committed one by one, and the table in ``spares.rst`` gives what each changed. L
 slack,electrical`` on L7. F1 is ``make spare-fix`` on L20 and T1 the trial configuration's run on it. W12 and W13
 are whole runs with ``--record`` on L20 and E7 from the build folder of ``d6faf29``; W14 and W15 the release runs of
 ``make release`` in a fresh clone of the release commit ``795d68f``, whose layout and ECO equal L20 and E7 bit for
-bit. The RTL is still that of
-``dc13398``.
+bit. L21 to L24 are route stages at 8 threads on L20's placement (``spares.rst``, section Clock power): L21 and
+L22 ran the scripts of ``5f21a05`` with the slew aim in the tree hook, L21 again with the router's second call, L23
+and L24 the scripts of ``37f4601`` and ``fb1a623`` (L23 without the aim); L24 is what those commits build, and E8 is
+the ECO stage of ``fb1a623`` on L24. P1 and P2 are ``--only power`` on L21 and L24. F2 is ``make spare-fix`` on L24
+(scripts of ``fb1a623``, then ``71e9943``). The RTL is still that of ``dc13398``.
 
 RTL freeze: the RTL is frozen at commit ``b3765da``, after the first whole sign-off run called for no RTL change. The RTL column names the commit whose RTL the netlist was synthesized from. The first placement and the first two tree runs used a netlist of the same units before the last walker edit. Synthesis slack is the tool's own estimate, which spends spare time on area.
 

@@ -1,5 +1,5 @@
-Clock trees of layouts L4 and L6
-================================
+Clock trees of layouts L4, L6, L20 and L24
+==========================================
 
 ``clk`` reaches its 30,895 registers through one tree of BUFx12 that the tree stage builds from the clock port on the
 west edge, at 5% derates either way on cells and wires. Release 1.0 (L4) and release 1.1 (L6) have the same tree stage
@@ -151,7 +151,33 @@ The tree holds 3,043 buffers (3,033 BUFx12 and 10 BUFx24), no inverters and 837 
 to the register clock pins (222 registers at 12), with 260 buffers that drive one or two cells, 12.35 pF of wire
 and 20.83 pF of pins at the late corner. ``tod_clk`` is two levels of 6 buffers, 68.4, 49.4 and 38.7 ps deep. The
 insertion delay at the slow corner is 49 ps under L6's. The tree stage's scripts differ from L6's only at the port
-buffers ahead of clock gates, so the shallower tree is the tree builder's own answer to the placement around the
-spares. The worst setup path between registers at
+buffers ahead of clock gates; the larger tree came from the spares, which stood locked in the rows while the tree was
+built (``runs/spares.rst``, section Clock power). The worst setup path between registers at
 the slow corner runs from ``u_lane[3].u_unit.u_write_buffer.read_pointer[0]`` to ``credit_free[2]`` at +14.0 ps,
 with the launch clock at 394.1 ps late and the capture at 341.2 ps early, 9 levels each, and a CRPR of 15.1 ps.
+
+Layout L24, the layout of release 1.2 from commit ``fb1a623`` on (``runs/spares.rst``, section Clock power), the
+report of ``make clock-report`` of ``71e9943`` on its routed database:
+
+========================================= ========== ========== ==========
+``clk`` in L24, ps                        slow       typical    fast
+========================================= ========== ========== ==========
+register insertion delay, mean            372.9      276.6      222.8
+least                                     355.8      261.7      208.9
+greatest                                  391.6      289.7      235.6
+spread                                    35.8       28.0       26.7
+SRAM clock pins, mean (40)                335.0      247.9      199.1
+clock gate clock pins, mean               326.0      243.6      197.6
+setup skew between flops                  66.7       50.5       45.9
+hold skew between flops                   -63.0      -50.4      -44.8
+setup skew over all ends                  173.8      129.0      101.2
+========================================= ========== ========== ==========
+
+The tree holds 1,566 buffers (1,563 BUFx12 and 3 BUFx24), no inverters and 837 clock gates, 7 to 9 levels deep to the
+register clock pins (244 registers at 9), with 51 buffers that drive one or two cells, 11.76 pF of wire and 19.56 pF
+of pins at the late corner. Its leaves aim at a slew of 45 ps at the slow corner, and the spares stand free while it
+is built. ``tod_clk`` is two levels of 6 buffers, 68.4, 49.5 and 38.7 ps deep. The worst setup path between registers
+at the slow corner runs from ``u_lane[5].u_unit.term_ratio[0]`` to ``u_lane[5].u_unit.release_credit`` at +19.5 ps,
+with the launch clock at 389.0 ps late and the capture at 343.1 ps early, 7 levels each, a CRPR of 24.0 ps, and 28.6
+ps of early and late cost after it, 17.4 ps of it from the derates (25.3 ps on L6's merge loop). Two to three levels
+fewer than L6 and L20 give back about what the section A shallower tree foretold at 3.6 ps a level.

@@ -32,7 +32,12 @@ L17 registers under 8 ps of hold on the routed wires take    +8.1    +8.6    6,0
 L18 port buffers on the worst paths into port-path gates at  +11.3   +8.1    5,598 all
     BUFx4 SLVT, L17's target, routed hold margin 1 ps
 L19 L17 with a routed hold margin of 1 ps                    +8.1    +8.2    5,936 the margin
-L20 L18 with rail vias kept by mirroring (Static drop)       +10.8   +8.6    5,587 the layout of 1.2
+L20 L18 with rail vias kept by mirroring (Static drop)       +10.8   +8.6    5,587 the layout of ``795d68f``
+L21 tree leaves aim at a 45 ps slew (Clock power)            +30.6   +8.0    5,983 the aim
+L22 the same at 48 ps                                        .       .       .     no (stopped, rail vias)
+L23 spares free while the tree is built, the tree builder's  +13.5   +8.0    6,187 no
+    own aim
+L24 L21 and L23 together                                     +19.5   +8.2    5,623 the layout of 1.2
 === ======================================================== ======= ======= ===== ===========================
 
 Scripts: L7 ran the place-stage step that ``dd925d0`` commits, with its tie cells then labelled ``low`` and
@@ -222,6 +227,103 @@ on another) read:
 The router moved the wires of 511 nets, the 8 touched ones and their neighbours, as it does in any ECO route. The
 trial's timing was not judged. The two nets were chosen on L8, on placement estimates, where their loads had about
 600 ps of setup slack at the slow corner.
+
+Clock power
+-----------
+
+W12 read 107.15 mW on L20, 0.45 mW over 1.1's 106.7 mW (W8 on L6) and the spares' 0.002 mW. Per instance in its
+power report, the 3,049 clock buffers of L20 drew 11.09 mW (5.17 internal, 5.90 switching) and the 900 clock gates
+0.64 mW; the SRAMs, registers and logic drew as in W8. L20's tree had 3,043 buffers of ``clk`` against L6's 1,797
+(Release 1.1, ``runs/clock.rst``), with leaves of 8 to 13 registers where L6's had 20 to 24.
+
+The tree stage alone, on L20's placement, at 4 threads (scripts of ``5f21a05`` with the change of each row; the
+tree stage repeats exactly at a fixed thread count, and the route stage's run at 8 threads of L21's tree gave the
+same figures):
+
+================================================= ======= ====== ===== ============================================
+Tree stage on L20's placement                     Clock   Worst  Setup Note
+                                                  buffers slew,  at
+                                                          ps     SS
+================================================= ======= ====== ===== ============================================
+as L20                                            3,043   33.1   +18.2 the builder's aim 32.6 ps, its leaves 8 to 13
+L6's placement, same scripts                      1,797   38.9   +21.8 L6's tree again
+spares taken out                                  2,184   33.1   +15.4 leaves 19 to 21 mostly
+spares placed, not locked, still dont_touch       2,184   33.4   +18.2 121 spares moved aside by legalization
+spares locked, not dont_touch; or FIRM            3,043   33.1   +18.2 as L20
+leaves of at most 24 registers; 24 and 40 um;     2,942,  33.1   +20.5 the clusters stay small
+32 and 80 um                                      2,981,  to     to
+                                                  2,953   34.1   +26.4
+no timing in the tree                             3,115   33.5   +22.4
+slew aim 40, 42 (spares free), 44, 45, 48, 50, 60 2,892,  41 to  +7 to among them 45 ps: 1,562, and 1,566 with the
+ps                                                2,821,  60     +25   spares free
+                                                  1,525,
+                                                  1,562,
+                                                  1,450,
+                                                  2,424,
+                                                  2,321
+load ratio 0.8 (aim 43.4 ps)                      2,670   44.7   +25.4
+================================================= ======= ====== ===== ============================================
+
+The spares' fixed place is what changed the tree: locked (or FIRM) in the rows they keep the tree builder at its own
+slew aim with leaves of 8 to 13 registers, and with the same placement free, or taken out, it builds 2,184 buffers. The
+tree stage now frees them for the tree and puts them back on their sites after it (17 of 1,197 had moved, in L24),
+with their dont_touch kept, so that the tree neither uses nor resizes them. The buffer count does not fall steadily
+with the slew aim: 44 to 48 ps gave 1,450 to 1,562, and 40, 42, 50 and 60 ps gave 2,300 to 2,900. 45 ps lies inside
+the first band; L6's leaves reached 38.9 ps, and sign-off's limit is 60 ps at the typical corner, where L24 reads 32.5
+ps. The tree stage's count (CTS-0018 in its log) shows where a later placement moves the tree.
+
+Route stage (8 threads, from L20's placement; L21 and L22 on the scripts of ``5f21a05`` with the aim in the tree
+hook, L23 and L24 on those of ``37f4601`` and ``fb1a623``, L24 being what they build):
+
+============================== =========== =========== =========== ===========
+Figure                         L21         L22         L23         L24
+============================== =========== =========== =========== ===========
+slew aim; spares in the tree   45; locked  48; locked  own; free   45; free
+clock buffers                  1,562       1,450       2,184       1,566
+setup, slow, route stage       +30.6       .           +13.5       +19.5
+hold, fast, route stage        +8.0        .           +8.0        +8.2
+hold buffers                   5,983       .           6,187       5,623
+register spread, slow          66.5        .           46.8        35.8
+SRAM clock leads, fast         11.1-66.4   .           12.2-33.5   8.6-40.5
+router calls to close          2           .           1           1
+wiring faults                  1 (a loop)  .           0           0
+workload power (P1, P2)        105.62 mW   .           .           105.66 mW
+============================== =========== =========== =========== ===========
+
+L21's first detailed route left four violations in a knot of the walker's read logic west of lane 0 (x 33, y 96 um)
+after 28 rounds, and the extraction stopped on the short among them; a second call of the router closed it. The route
+stage now calls the router again, up to three calls, while violations are left. After the repair on routed wires one
+net of L21 (``_033844_``) had a loop on M1, which the route stage's wiring check counts; its route hook now takes the
+wires off each net that the check lists and routes them again (on L21's database: 0 faults and 0 violations after
+it). L22 stopped in the rail-via pass, on a via whose cells an earlier pass had mirrored away: the pass now keeps such
+a via. L23 took 6,187 hold buffers, over the 5,995 limit. L24 is the layout of 1.2.
+
+P1 and P2 are ``signoff run signoff/ips.toml --only power`` on L21 and L24, each on its own out folder:
+
+========================== ============== ============== ==============
+mW, per instance           L20 (W12)      L21 (P1)       L24 (P2)
+========================== ============== ============== ==============
+workload power             107.15         105.62         105.66
+clock buffers              11.09 (3,049)  9.28 (1,568)   9.34 (1,572)
+clock gates (900)          0.64           0.80           0.81
+registers                  13.86          13.90          13.87
+logic and hold buffers     3.56           3.63           3.64
+========================== ============== ============== ==============
+
+On L24 the clock draws 10.14 mW (11.73 on L20, 11.2 on L6). The tree is 7 to 9 levels deep to the register clock pins
+(9 to 12 on L6 and L20), with 11.76 pF of wire and 19.56 pF of pins at the late corner, and the worst setup path
+between registers loses 17.4 ps to the derates after CRPR, against 25.3 ps on L6 (``runs/clock.rst``).
+
+The ECO on L24 (E8, scripts of ``fb1a623``) started at +10.5 ps on the new kit at the slow corner and ended at +25.4
+ps, with no cell added, 31 resized and 44 nets routed again, no router violation and no wiring fault; no spare
+differs between L24 and E8.
+
+The metal-only fix stage on L24 (F2) wired the same inverter pairs into ``_010232_`` and ``_005513_`` with the same
+spares as F1, and the router left six violations on M1 at (155.2, 29.8) um, on ``_067286_``, a neighbouring net that
+the fix did not touch, beside an OAI21x1 pin hemmed in by obstructions and supply wires. F2 wrote its layout with them
+and reported them, so the stage now routes on in two further calls and stops if any are left; on L24 all three calls
+left the six (scripts of ``71e9943``). The trial's sign-off run was not made on L24. F1 and T1 on L20 are the rehearsal
+that passed.
 
 Sign-off
 --------
