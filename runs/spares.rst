@@ -328,7 +328,22 @@ that passed.
 Sign-off
 --------
 
-Whole runs with ``--record`` from the build folder of ``d6faf29`` wrote ``runs/signoff.csv`` anew:
+Whole runs with ``--record`` from the build folder of ``fb1a623`` (L24 and E8) wrote ``runs/signoff.csv`` anew:
+
+======================== ======================== ========================
+Figure                   W16, ``ips`` on L24      W17, ``ips_eco`` on E8
+======================== ======================== ========================
+verdict                  SIGNOFF PASS, 28 passed  SIGNOFF PASS, 29 passed
+setup, SS                +32.5 ps                 +36.2 ps (SS_update)
+hold, FF, both modes     +6.85 ps                 +7.53 ps (FF_update)
+power                    105.66 mW                105.58 mW
+of it SRAMs, clock       78.0, 10.14 mW           77.7, 10.27 mW
+static drop              1.40% (9.8 mV)           1.40% (9.8 mV)
+placed cells             102,902                  102,902
+DRC, router              0, 0                     0, 0
+======================== ======================== ========================
+
+Before them, whole runs with ``--record`` from the build folder of ``d6faf29`` on L20 and E7 gave:
 
 ======================== ======================== ========================
 Figure                   W12, ``ips`` on L20      W13, ``ips_eco`` on E7
@@ -348,7 +363,11 @@ Structure passed with no ``[[allow]]`` entry, since it named none of the spares.
 above W8 (Open in the README): the SRAMs, the registers and the logic draw as in W8, leakage rises by 0.04 mW, and
 the clock by 0.53 mW, with a tree of 3,043 buffers against L6's 1,797.
 
-Release 1.2 is commit ``795d68f``. ``make release`` in a fresh clone of it, beside the lock, rebuilt L20 and E7 bit
+Commit ``795d68f`` was the first release of 1.2. ``make release`` in a fresh clone of it, beside the lock, rebuilt L20 and E7 bit
 for bit (final DEF and netlist of each) and gave ``SIGNOFF PASS`` under the release bars at both levels, W14 (29
 passed, 5 not applicable, record 20 of 20) and W15 (30 passed, 4 not applicable), with every own check of ``make
 signoff`` passed, in 65 minutes.
+
+The release was made again with L24 and E8 (section Clock power), whose whole runs W16 and W17 are in the first table
+above; the commit that writes their record into ``runs/signoff.csv`` is the release commit, and the README names it
+with its ``make release``.
