@@ -146,4 +146,4 @@ Both levels are signed off at release 1.0, commit ``020412b``. In a fresh clone 
 
 Release 1.1 is commit ``5a41210``: in ``make release`` from a fresh clone of it, both levels gave ``SIGNOFF PASS`` under the release bars (runs W10 and W11). Before those runs, on layout L6 and its ECO E5 (scripts of commit ``baec1ab``, RTL of ``dc13398``), the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W8: setup +23.3 ps at SS, hold +6.95 ps at FF, static drop 2.57%, 106.7 mW) and for ``signoff/ips_eco.toml`` (run W9: setup +18.7 ps at SS_update, hold +6.96 ps at FF_update, static drop 2.58%, 106.6 mW).
 
-Release 1.2 adds 1,197 spare cells in 63 clusters for metal-only fixes, each with its inputs tied and its output open, named ``spare_<cluster>_<label>`` (the plan's section on spare cells). On layout L24 and its ECO E8 (scripts of commit ``fb1a623``, RTL of ``dc13398``) the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W16: setup +32.5 ps at SS, hold +6.85 ps at FF, static drop 1.40%, 105.66 mW) and for ``signoff/ips_eco.toml`` (run W17: setup +36.2 ps at SS_update, hold +7.53 ps at FF_update, static drop 1.40%, 105.58 mW). The README names the release commit and its ``make release``. Commit ``795d68f``, the first release of 1.2 (runs W14 and W15 on layout L20), drew 107.15 mW, over the power target. Pins, pin order, outline, macro places and the M7 reservation are those of releases 1.0 and 1.1.
+Release 1.2 adds 1,197 spare cells in 63 clusters for metal-only fixes, each with its inputs tied and its output open, named ``spare_<cluster>_<label>`` (the plan's section on spare cells). On layout L24 and its ECO E8 (scripts of commit ``fb1a623``, RTL of ``dc13398``) the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W16: setup +32.5 ps at SS, hold +6.85 ps at FF, static drop 1.40%, 105.66 mW) and for ``signoff/ips_eco.toml`` (run W17: setup +36.2 ps at SS_update, hold +7.53 ps at FF_update, static drop 1.40%, 105.58 mW). Release 1.2 is commit ``732fb02``, whose ``make release`` in a fresh clone gave ``SIGNOFF PASS`` under the release bars at both levels (runs W18 and W19). Commit ``795d68f``, the first release of 1.2 (runs W14 and W15 on layout L20), drew 107.15 mW, over the power target. Pins, pin order, outline, macro places and the M7 reservation are those of releases 1.0 and 1.1.

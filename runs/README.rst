@@ -56,7 +56,7 @@ are whole runs with ``--record`` on L20 and E7 from the build folder of ``d6faf2
 bit. L21 to L24 are route stages at 8 threads on L20's placement (``spares.rst``, section Clock power): L21 and
 L22 ran the scripts of ``5f21a05`` with the slew aim in the tree hook, L21 again with the router's second call, L23
 and L24 the scripts of ``37f4601`` and ``fb1a623`` (L23 without the aim); L24 is what those commits build, and E8 is
-the ECO stage of ``fb1a623`` on L24. P1 and P2 are ``--only power`` on L21 and L24, and W16 and W17 whole runs with ``--record`` on L24 and E8 from the build folder of ``fb1a623``. F2 is ``make spare-fix`` on L24
+the ECO stage of ``fb1a623`` on L24. P1 and P2 are ``--only power`` on L21 and L24, and W16 and W17 whole runs with ``--record`` on L24 and E8 from the build folder of ``fb1a623``; W18 and W19 the release runs of ``make release`` in a fresh clone of the release commit ``732fb02``, whose layout and ECO equal L24 and E8 bit for bit. F2 is ``make spare-fix`` on L24
 (scripts of ``fb1a623``, then ``71e9943``). The RTL is still that of ``dc13398``.
 
 RTL freeze: the RTL is frozen at commit ``b3765da``, after the first whole sign-off run called for no RTL change. The RTL column names the commit whose RTL the netlist was synthesized from. The first placement and the first two tree runs used a netlist of the same units before the last walker edit. Synthesis slack is the tool's own estimate, which spends spare time on area.
@@ -117,6 +117,10 @@ W16 layout L24 of ``fb1a623``, ``--record``               PASS: 28 passed, 6 not
                                                           18 figures to ``runs/signoff.csv``
 W17 ECO E8 on L24, ``signoff/ips_eco.toml``,              PASS: 29 passed, 5 not applicable; wrote    ``spares.rst``
     ``--record``                                          18 figures to ``runs/signoff.csv``
+W18 layout L24, ``make release`` in a fresh clone of      PASS under ``--release``: 29 passed, 5 not  ``spares.rst``
+    ``732fb02``, ``--release``                            applicable; record 20 of 20, lock compared
+W19 ECO E8 on L24, ``signoff/ips_eco.toml``, the same     PASS under ``--release``: 30 passed, 4 not  ``spares.rst``
+    ``make release``                                      applicable; record 20 of 20
 P1  layout L21, ``--only power``                          PARTIAL: power 4 of 4, 105.62 mW            ``spares.rst``
 P2  layout L24, ``--only power``                          PARTIAL: power 4 of 4, 105.66 mW            ``spares.rst``
 T1  the metal-only fix F1 on L20,                         PARTIAL: frozen 4 of 4, routing 6 of 6, drc ``spares.rst``

@@ -369,5 +369,7 @@ passed, 5 not applicable, record 20 of 20) and W15 (30 passed, 4 not applicable)
 signoff`` passed, in 65 minutes.
 
 The release was made again with L24 and E8 (section Clock power), whose whole runs W16 and W17 are in the first table
-above; the commit that writes their record into ``runs/signoff.csv`` is the release commit, and the README names it
-with its ``make release``.
+above. Release 1.2 is commit ``732fb02``, which writes their record into ``runs/signoff.csv``. ``make release`` in a
+fresh clone of it, beside the lock, rebuilt L24 and E8 bit for bit (final DEF and netlist of each) and gave ``SIGNOFF
+PASS`` under the release bars at both levels, W18 (29 passed, 5 not applicable, record 20 of 20) and W19 (30 passed,
+4 not applicable, record 20 of 20), with every own check of ``make signoff`` passed, in 69 minutes.
