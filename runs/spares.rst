@@ -45,7 +45,9 @@ Scripts: L7 ran the place-stage step that ``dd925d0`` commits, with its tie cell
 ``33c3507``. L8 to L19 ran scratch copies of the tree and route stages on L7's placement, each with the change that
 its row gives, between ``dd925d0`` and ``02bbcda``; they were not committed. L20 is built by ``7cd1651``, and
 ``d6faf29`` builds the same layout bit for bit (its change lies in the ECO). X1 read L7 with the sign-off
-configuration of ``33c3507``.
+configuration of ``33c3507``. L21 to L24 are route stages at 8 threads on L20's placement: L21 and L22 ran the scripts
+of ``5f21a05`` with the slew aim in the tree hook (L21 again with the router's second call), L23 and L24 the scripts of
+``37f4601`` and ``fb1a623`` (L23 without the aim); L24 is what ``fb1a623`` builds (section Clock power).
 
 In L7 legalization moved cells off the sites that the clusters took after global placement, so the tree and the
 repairs that followed differ from L6's throughout. Its route stage read setup +8.3
@@ -231,10 +233,11 @@ trial's timing was not judged. The two nets were chosen on L8, on placement esti
 Clock power
 -----------
 
-W12 read 107.15 mW on L20, 0.45 mW over 1.1's 106.7 mW (W8 on L6) and the spares' 0.002 mW. Per instance in its
-power report, the 3,049 clock buffers of L20 drew 11.09 mW (5.17 internal, 5.90 switching) and the 900 clock gates
-0.64 mW; the SRAMs, registers and logic drew as in W8. L20's tree had 3,043 buffers of ``clk`` against L6's 1,797
-(Release 1.1, ``runs/clock.rst``), with leaves of 8 to 13 registers where L6's had 20 to 24.
+W12 (at ``d6faf29``) read 107.15 mW on L20, 0.45 mW over 1.1's 106.7 mW (W8 on L6, at ``baec1ab``) and the spares'
+0.002 mW. Per instance in W12's power report, the 3,049 clock buffers of L20 drew 11.09 mW (5.17 internal, 5.90
+switching) and the 900 clock gates 0.64 mW; the SRAMs, registers and logic drew as in W8. L20's tree (route stage at
+``7cd1651``) had 3,043 buffers of ``clk`` against the 1,797 of L6 (``baec1ab``; ``runs/clock.rst``), with leaves of
+8 to 13 registers where L6's had 20 to 24 (the tree stages' logs).
 
 The tree stage alone, on L20's placement, at 4 threads (scripts of ``5f21a05`` with the change of each row; the
 tree stage repeats exactly at a fixed thread count, and the route stage's run at 8 threads of L21's tree gave the
@@ -294,11 +297,13 @@ L21's first detailed route left four violations in a knot of the walker's read l
 after 28 rounds, and the extraction stopped on the short among them; a second call of the router closed it. The route
 stage now calls the router again, up to three calls, while violations are left. After the repair on routed wires one
 net of L21 (``_033844_``) had a loop on M1, which the route stage's wiring check counts; its route hook now takes the
-wires off each net that the check lists and routes them again (on L21's database: 0 faults and 0 violations after
-it). L22 stopped in the rail-via pass, on a via whose cells an earlier pass had mirrored away: the pass now keeps such
+wires off each net that the check lists and routes them again (a scratch run of the hook's commands, as committed
+in ``fb1a623``, on L21's routed database: 0 faults and 0 violations after it). L22 stopped in the rail-via pass, on a via whose cells an earlier pass had mirrored away: the pass now keeps such
 a via. L23 took 6,187 hold buffers, over the 5,995 limit. L24 is the layout of 1.2.
 
-P1 and P2 are ``signoff run signoff/ips.toml --only power`` on L21 and L24, each on its own out folder:
+P1 and P2 are ``signoff run signoff/ips.toml --only power`` on L21 and L24, each on its own out folder, with the
+sign-off configuration of ``5f21a05`` (unchanged at ``fb1a623``); the L20 column is W12 at ``d6faf29``. The rows add up
+the power report's instances by kind:
 
 ========================== ============== ============== ==============
 mW, per instance           L20 (W12)      L21 (P1)       L24 (P2)
@@ -310,9 +315,10 @@ registers                  13.86          13.90          13.87
 logic and hold buffers     3.56           3.63           3.64
 ========================== ============== ============== ==============
 
-On L24 the clock draws 10.14 mW (11.73 on L20, 11.2 on L6). The tree is 7 to 9 levels deep to the register clock pins
-(9 to 12 on L6 and L20), with 11.76 pF of wire and 19.56 pF of pins at the late corner, and the worst setup path
-between registers loses 17.4 ps to the derates after CRPR, against 25.3 ps on L6 (``runs/clock.rst``).
+On L24 the clock draws 10.14 mW (P2, and W16 at ``fb1a623``; 11.73 in W12 on L20, 11.2 in W8 on L6). In the clock
+report of ``71e9943`` on L24 the tree is 7 to 9 levels deep to the register clock pins (9 to 12 on L6 and L20, reports
+of ``fcf6b6c`` and ``d6faf29``), with 11.76 pF of wire and 19.56 pF of pins at the late corner, and the worst setup
+path between registers loses 17.4 ps to the derates after CRPR, against 25.3 ps on L6 (``runs/clock.rst``).
 
 The ECO on L24 (E8, scripts of ``fb1a623``) started at +10.5 ps on the new kit at the slow corner and ended at +25.4
 ps, with no cell added, 31 resized and 44 nets routed again, no router violation and no wiring fault; no spare
