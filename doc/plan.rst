@@ -104,7 +104,7 @@ Resets
 
 ``ips_clock_gate`` ORs the unit's registered reset into the gate's enable, so a synchronous reset reaches every gated register.
 
-The time-of-day unit keeps the count running through a core reset. Every ``tod_rst_n`` assertion seen in ``clk``, and every core reset, sets a request in ``clk`` that holds time valid low. The request passes through a synchronizer into ``tod_clk``, where it acts as a reset of the capture registers and flag, and is acknowledged back through a synchronizer. The request clears only after the acknowledge has been seen, and time valid then follows the ``tod_clk`` flag again. In ``tod_clk`` the flag falls a cycle before the capture registers clear, and rises a cycle after the first capture that follows the release.
+The time-of-day unit keeps the count running through a core reset. Every ``tod_rst_n`` assertion seen in ``clk``, and every core reset, sets a request in ``clk`` that holds time valid low. The request passes through a synchronizer into ``tod_clk``, where it acts as a reset of the capture registers and flag, and is acknowledged back through a synchronizer. The request clears only after the acknowledge has been seen, and time valid then follows the ``tod_clk`` flag again. While the reset lasts in ``clk``, an acknowledge seen drops the request, and the request rises again only once no acknowledge is seen, so the handshake that ends the reset is answered by a request that the reset raised. An acknowledge left high at power-up, with ``tod_clk`` stopped, therefore ends nothing, and time valid waits for the first full handshake after ``tod_clk`` starts. In ``tod_clk`` the flag falls a cycle before the capture registers clear, and rises a cycle after the first capture that follows the release.
 
 The acknowledge is registered at a ``tod_clk`` edge at which the request has been seen, the hold of the capture was registered at the edge before, and ``tod_rst_n`` has passed its synchronizer. The ``clk`` side drops the request, and clears its pending flag, at the third ``clk`` edge after the acknowledge rises, which comes before the next ``tod_clk`` edge. Counted from the ``tod_clk`` edge at which the request leaves its synchronizer with ``tod_rst_n`` released (edge 0), the handshake takes a fixed number of edges:
 
@@ -126,7 +126,7 @@ When ``tod_rst_n`` has held the capture, the hold is already registered, and the
 Lane
 ----
 
-Each lane owns 256 implieds. The write buffer takes every write entry in stream order. The lane applies buffered entries only at an implied boundary, that is, between the last leg read of one implied and the first leg read of the next. At each boundary it applies only the entries that were in the buffer when the boundary began, then starts the next queued implied, so a steady stream of writes cannot stop recomputes. When nothing is queued, every cycle is a boundary. A leg write updates the leg-state copy and the applied count (its trigger number k) and sequence. A definition write for this lane writes the definition, clears the result and leg sequence words and the stale bit, and marks any computation of that implied in flight as overtaken. A configuration read for this lane reads the word and sends it on the readback bus.
+Each lane owns 256 implieds. The write buffer takes every write entry in stream order. The lane applies buffered entries only at an implied boundary, that is, between the last leg read of one implied and the first leg read of the next. At each boundary it applies only the entries that were in the buffer when the boundary began, then starts the next queued implied, so a steady stream of writes cannot stop recomputes. When nothing is queued, every cycle is a boundary. An idle lane holds a definition write back for one cycle whenever an invalidation in its intake can be decided or a queued implied can start, because a definition write shares the definition SRAM with the start and is applied ahead of the intake's decision, so writes in every cycle would otherwise hold both off. A leg write updates the leg-state copy and the applied count (its trigger number k) and sequence. A definition write for this lane writes the definition, clears the result and leg sequence words and the stale bit, and marks any computation of that implied in flight as overtaken. A configuration read for this lane reads the word and sends it on the readback bus.
 
 An invalidation enters the intake FIFO and waits there until the applied count has reached its k. It then sets the implied's stale bit and is compared with every computation in flight. A computation that has started its leg reads has j fixed; one that has only read its definition counts as j equal to the applied count. If a computation of that implied is in flight, not overtaken, and has j at least k, the invalidation is absorbed. Otherwise every computation of that implied in flight is marked overtaken, and the implied is queued unless its pending bit is set. Leaving the queue clears the pending bit.
 

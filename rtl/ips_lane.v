@@ -238,7 +238,9 @@ module ips_lane #(
                 | (match_finish & ~finish_overtaken & ~finish_gap[15]);
 
     // a definition write goes first, so its overtake marks are seen
-    assign decide = intake_valid & ~clearing & ~hold_gap[15] & ~queue_full & ~apply_define;
+    wire intake_ready = intake_valid & ~clearing & ~hold_gap[15] & ~queue_full;
+
+    assign decide = intake_ready & ~apply_define;
 
     wire overtake        = decide & ~absorb;
     wire overtake_fetch  = overtake & match_fetch;
@@ -300,6 +302,11 @@ module ips_lane #(
     wire candidate_blocked = (candidate_ports & finish_near) | (candidate_table_read & (fetch_valid | start_offer));
     wire candidate_ready   = candidate_valid & ~candidate_blocked;
 
+    // an idle lane holds a definition write back for a cycle while an invalidation can be decided or a queued
+    // implied can start, since a write in every cycle would otherwise hold both off for as long as writes come
+    wire work_waiting = intake_ready | (queue_valid & ~fetch_valid);
+    wire define_held  = (candidate_kind == KIND_DEFINE) & work_waiting;
+
     wire reads_continue = read_active & (read_phase != 2'd3);
     wire reads_ending   = read_active & (read_phase == 2'd3);
 
@@ -333,7 +340,7 @@ module ips_lane #(
             end
         end else if (fetch_ready) begin
             read_next = 1'b1;
-        end else if (candidate_ready) begin
+        end else if (candidate_ready & ~define_held) begin
             apply_next = 1'b1;
         end
     end

@@ -34,7 +34,6 @@ module ips_tod_sync (
     reg        acknowledge;
     reg        tick;
 
-    // the acknowledge stays low through a tod reset, which also settles the handshake at power-up
     always @(posedge tod_clk) begin
         hold_q      <= hold;
         capture     <= hold_q ? 32'd0 : tod_gray;
@@ -81,7 +80,8 @@ module ips_tod_sync (
     endgenerate
 
     // reset request and acknowledge
-    // a new request waits for the last acknowledge to drop, so a stale one never ends it
+    // the request drops on any acknowledge seen during a restart and rises again only once no acknowledge is
+    // seen, so the handshake that ends a restart is answered by a request of its own, even one left high at power-up
     wire restart = reset_q | ~release_seen;
 
     reg pending;
@@ -92,7 +92,7 @@ module ips_tod_sync (
         else if (request & acknowledge_seen)
             pending <= 1'b0;
 
-        if (request & acknowledge_seen & ~restart)
+        if (request & acknowledge_seen)
             request <= 1'b0;
         else if ((pending | restart) & ~acknowledge_seen)
             request <= 1'b1;
