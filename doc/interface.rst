@@ -143,7 +143,7 @@ Bits        Field
 169:162     implied index
 161:126     price, 36 bits signed
 125:110     quantity
-109:78      trigger sequence: the exchange sequence number of update j, or 0 for j = 0
+109:78      trigger sequence: the exchange sequence number of update j, or 0 for the state after a core reset
 77:46       time of day, binary
 45          time valid
 44          zero
@@ -163,12 +163,14 @@ Bits        Field
 63:0        word
 =========== ==================================================================
 
-The time of day is the binary value of a Gray count that ``tod_gray`` held within the last 4 core cycles plus two ``tod_clk`` periods before the record was chosen for output. Time valid is 0, and the time of day 0, in the cases that the section on resets gives.
+The time of day is the binary value of a Gray count that ``tod_gray`` held within the last 4 core cycles plus two ``tod_clk`` periods before the record was chosen for output. Time valid is 0, and the time of day 0, in the cases that the section on resets gives. A record is chosen for output when it enters the two-entry output buffer, at most 2 cycles before it first shows on ``imp_data`` if the buffer was empty.
 
 When results are sent
 ---------------------
 
-A leg update invalidates the implieds that its leg's dependency row names: every valid entry whose lane is below ``LANES``. An entry whose lane is ``LANES`` or more is ignored, and a row that names one implied twice has the effect of naming it once. Each invalidated implied is recomputed, in its lane, from a state that holds the update. A result is sent only if it differs in price or quantity from the implied's last published result, or if no result has been published since its definition was written. A result is dropped, and never sent, if an invalidation from a newer update reached the implied's lane while it was being computed. The implied is then recomputed from the newer state. As a consequence, an implied whose legs change faster than it can be computed is published only once they pause.
+A leg update invalidates the implieds that its leg's dependency row names: every valid entry whose lane is below ``LANES``. An entry whose lane is ``LANES`` or more is ignored. A row that names one implied twice invalidates it twice, and the second invalidation computes it again unless the implied is still queued or in flight. Each invalidated implied is recomputed, in its lane, from a state that holds the update. A result is sent only if it differs in price or quantity from the implied's last published result, or if no result has been published since its definition was written. A result is dropped, and never sent, if an invalidation from a newer update reached the implied's lane while it was being computed. The implied is then recomputed from the newer state. As a consequence, an implied whose legs change faster than it can be computed is published only once they pause.
+
+Each leg's row must name every implied that has a valid slot on that leg. An implied that a row leaves out is not recomputed on that leg's updates, and the rule on idle tables does not hold for it.
 
 Once the stream has been idle long enough for every queue to drain, every implied whose definition has a valid slot and that has been invalidated since its definition was written holds, in table 3, the price and quantity computed from its definition and the current leg state, with its stale bit clear and result valid set.
 
@@ -192,6 +194,8 @@ definition write against a computation of the     the computation is dropped; a 
 same implied
 definition write, then a leg update of that       the implied is computed with the new definition and published
 implied
+leg update, then a definition write of an        free: the update publishes the implied under its old definition, under its
+implied that it invalidates                       new one, or not at all
 configuration write, then a read of the same      the read returns the new word
 word
 dependency write, then a leg update of that leg   the update uses the new row
@@ -213,16 +217,16 @@ Flow control
 
 ``upd_ready`` is low while the core reset is active, during the 256-cycle clear that follows it, and whenever the engine cannot take the next packet. The engine holds the stream, among other reasons, while a configuration read is outstanding, and while giving the next leg update its trigger number would make the distance from the least unpublished trigger number to the new one reach 2^14. Such an update waits in the two-entry input buffer, with at most one packet behind it, until records are taken. The engine never drops an accepted packet, except a reserved one and the writes that the table above drops.
 
-``imp_valid`` is low while the core reset is active and rises only after the clear. ``imp_ready`` may be held low indefinitely. The engine then stops taking updates once its buffers fill, and loses nothing.
+``imp_valid`` is low while the core reset is active and rises only after the clear. ``imp_ready`` may be held low indefinitely. The engine then takes updates while its queues absorb them, at most until the span limit above holds the stream, and loses nothing.
 
 Resets
 ------
 
 The two resets are asserted and released independently. ``rst_n`` must be held low for at least 8 cycles of ``clk``. ``tod_rst_n`` must be held low for at least 3 cycles of ``clk``, whether or not ``tod_clk`` runs, because it is sampled in ``clk`` as well as in ``tod_clk``.
 
-A core reset clears every table, queue, buffer and count of the core, and drops every packet and record inside the engine, including one held in the output buffer. ``upd_ready`` and ``imp_valid`` are low at the first rising edge at which the reset acts on the logic behind them, and stay low until the clear ends. The first packet after the clear is accepted normally. Trigger numbers restart at 1. The time-of-day capture keeps running.
+A core reset clears every table, queue, buffer and count of the core, and drops every packet and record inside the engine, including one held in the output buffer. ``upd_ready`` and ``imp_valid`` are low from the fourth rising edge of ``clk`` after ``rst_n`` falls, so no transfer happens from the fifth, and ``upd_ready`` rises at the 260th edge after ``rst_n`` rises. The first packet after the clear is accepted normally. Trigger numbers restart at 1. The time-of-day capture keeps running.
 
-A time-of-day reset alone leaves the core running. From at most 4 core cycles after ``tod_rst_n`` falls, records carry time valid 0 and time 0. Time valid stays 0 until ``tod_rst_n`` has risen and ``tod_clk`` has run for at least 4 cycles after that, even if ``tod_clk`` was stopped during the reset. A core reset has the same effect on time valid. If ``tod_clk`` stops for more than 8 core cycles, time valid falls and the time reads 0 until ``tod_clk`` runs again, so a frozen count is never marked valid. A record never carries time valid 1 with a count that ``tod_gray`` did not hold.
+A time-of-day reset alone leaves the core running. Records chosen for output from at most 4 core cycles after ``tod_rst_n`` falls carry time valid 0 and time 0. Time valid stays 0 until ``tod_rst_n`` has risen and ``tod_clk`` has run for at least 4 cycles after that, even if ``tod_clk`` was stopped during the reset. It rises again within 16 ``tod_clk`` cycles of the last of ``tod_rst_n`` rising, the core reset ending and ``tod_clk`` starting, also where one reset falls during the handshake of another. A core reset has the same effect on time valid. If ``tod_clk`` has no edge for more than 8 core cycles, records chosen from 13 core cycles after its last edge until 5 core cycles after its next one carry time valid 0 and time 0, so a frozen count is never marked valid. A record never carries time valid 1 with a count that ``tod_gray`` did not hold.
 
 Scan
 ----

@@ -130,7 +130,7 @@ Each lane owns 256 implieds. The write buffer takes every write entry in stream 
 
 An invalidation enters the intake FIFO and waits there until the applied count has reached its k. It then sets the implied's stale bit and is compared with every computation in flight. A computation that has started its leg reads has j fixed; one that has only read its definition counts as j equal to the applied count. If a computation of that implied is in flight, not overtaken, and has j at least k, the invalidation is absorbed. Otherwise every computation of that implied in flight is marked overtaken, and the implied is queued unless its pending bit is set. Leaving the queue clears the pending bit.
 
-A computation reads the definition and the last result word, then one leg-state word for each valid slot. The last stage forms the price sum and least quantity, then decides. An overtaken result is dropped. A result with no valid slot is dropped and clears the stale bit. Otherwise the stale bit is cleared, and a result that equals the last published one in price and quantity, with result valid set, is dropped. A changed one writes the result and leg sequence SRAMs and is pushed onto the result bus, in order of j, once the lane holds a result credit.
+A computation reads the definition and the last result word, then the leg-state word of each of its four slots, valid or not. The last stage forms the price sum and least quantity, then decides. An overtaken result is dropped. A result with no valid slot is dropped and clears the stale bit. Otherwise the stale bit is cleared, and a result that equals the last published one in price and quantity, with result valid set, is dropped. A changed one writes the result and leg sequence SRAMs and is pushed onto the result bus, in order of j, once the lane holds a result credit.
 
 The watermark is the least j of every computation in flight, of a finished result waiting for a credit, and of the applied count.
 
@@ -151,7 +151,7 @@ The ordering rules leave open what happens when two of them act on one implied i
 Sequencer
 ---------
 
-Each lane's result FIFO presents its head from a register. In each cycle the merge picks, among the heads whose j is at most every lane's watermark, the one with the least j, with ties broken by the lowest lane number. A pending readback goes first. The record takes the time of day of the cycle in which it is picked. The least unpublished trigger number is the least of every watermark and every head, returned to the ingress.
+Each lane's result FIFO presents its head from a register. In each cycle the merge picks, among the heads whose j is at most every lane's watermark, the one with the least j, with ties going to the lane picked longest ago. A pending readback goes first. The record takes the time of day of the cycle in which it is picked. The least unpublished trigger number is the least of every watermark and every head, returned to the ingress.
 
 The output buffer has two entries. The output register loads when ``imp_ready`` is high or ``imp_valid`` is low, one OR gate ahead of the load-enable buffers. The merge sees only a registered flag that the buffer has room for one more record.
 
@@ -188,7 +188,7 @@ output register loaded                                     12 + s1 + s2
 record transfers                                           13 + s1 + s2
 ========================================================== =================
 
-This gives 16 cycles against the limit of 18. The testbench measures 16 for every lane.
+This gives 16 cycles for every implied, whatever its number of valid slots, against the limit of 18. The testbench measures 16 for every lane.
 
 Throughput
 ----------
