@@ -71,8 +71,8 @@ equivalence-final: $(BUILD)/6_final.v
 
 ci-checks:
 	$(MAKE) -j 4 --output-sync=target check-floorplan check-floorplan-bad scan-shift scan-shift-bad four-state \
-		four-state-bad check-vt check-vt-bad sram-access sram-access-bad stale-readback mutant-tests check-spares \
-		check-spares-bad
+		four-state-bad check-vt check-vt-bad sram-access sram-access-bad stale-readback define-stream tod-powerup \
+		mutant-tests check-spares check-spares-bad
 
 # the kit update and the ECO on the layout that the steps above routed, under the same failure rules
 ci-eco:

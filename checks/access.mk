@@ -1,4 +1,4 @@
-.PHONY: sram-access sram-access-bad stale-readback mutant-tests
+.PHONY: sram-access sram-access-bad stale-readback define-stream tod-powerup mutant-tests
 
 SRAM_ACCESS_TEST ?= workload
 SRAM_COUNT := 40
@@ -33,6 +33,14 @@ sram-access-bad:
 stale-readback:
 	scripts/stale_readback --work $(CHECKS)/stale_readback --simulator '$(SIMULATE)'
 
+# a lane recomputes the implieds of a leg update while a definition write comes in every cycle, at 8 and 5 lanes
+define-stream:
+	scripts/define_stream --work $(CHECKS)/define_stream --simulator '$(SIMULATE)'
+
+# time valid after a power-up with tod_clk stopped through both resets, from several states of the handshake
+tod-powerup:
+	scripts/tod_powerup --work $(CHECKS)/tod_powerup --simulator '$(SIMULATE)'
+
 # faults in a copy of the RTL that the bench can't see: each recipe in tests/cases names the file it edits,
 # the check to run and every item that must fail, and the check must fail those items and no other
 MUTANT_RECIPES := $(sort $(wildcard tests/cases/mutant_*.sed))
@@ -42,7 +50,7 @@ mutant-tests:
 	rm -rf $(MUTANTS)
 	mkdir -p $(MUTANTS)
 	test -n "$(MUTANT_RECIPES)" || { echo "mutant-tests: no recipes in tests/cases"; exit 1; }
-	for check in sram_access stale_readback; do \
+	for check in sram_access stale_readback define_stream tod_powerup; do \
 		if ! scripts/$$check --work $(MUTANTS)/clean_$$check --simulator '$(SIMULATE)' > $(MUTANTS)/clean_$$check.log 2>&1; then \
 			grep '^FAIL\| passed, ' $(MUTANTS)/clean_$$check.log; echo "mutant-tests: $$check fails on the RTL"; exit 1; \
 		fi; \
