@@ -15,7 +15,9 @@ file mkdir $eco_dir/reports
 # the repair runs on global-route estimates, and the ECO of release 1.1 lost 2.7 ps of its 20 ps when its nets were
 # routed again, so the repair aims 5 ps higher
 set setup_margin 25.0
-set hold_margin 3.0
+# hold keeps the frozen level's aim of 5 ps at both levels: E9 read 4.0 ps at sign-off where the ECO's repair had
+# upsized a flop ahead of a scan input, and its own estimate read 0.3 ps more, so ends under 6 ps are padded
+set hold_margin 6.0
 set late_net_length 40.0
 set late_net_layers M6-M7
 
