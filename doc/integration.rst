@@ -130,12 +130,12 @@ M9    1.6 um at 21.6 um, vertical         supply pins
 
 Each M1 rail meets the M5 straps through via stacks; where a cell's own V1 cut stands too near, the rail's via there is taken out, but every rail keeps at least one. M5 reaches M8 through via stacks of one cut column and at most three rows, whose M7 pads stand on free tracks, and M8 reaches M9 at a cut pitch of 0.114 um. ``VDD`` and ``VSS`` have 16 M9 pins each, 1.6 um wide, from y = 1.071 to 214.659 um. The ``VSS`` pins start at x = 2.28 um and the ``VDD`` pins at x = 13.08 um, each at a pitch of 21.6 um.
 
-The block takes the whole 3% static IR-drop limit within itself, so the chip must feed every M9 pin with no drop of its own. IR drop of the chip's grid adds to the block's, so a chip that shares the limit must tighten the block's share, and the block must then be signed off again against it. The static drop is taken at the workload's power, instance by instance, and each SRAM draws there what the power figure below gives it. The whole sign-off run of release 1.1 (layout L6, run W8) measured a static drop of 2.57% (18.0 mV) with both supplies fed at their 16 M9 pins each, and 2.58% (18.1 mV) on the ECO after the kit update (run W9); release 1.0 read 2.16% (15.1 mV, run W4). From release 1.2 the route stage keeps every M1 rail via that mirroring the cells beside it clears, and layout L24 reads 1.40% (9.8 mV, run W16) and its ECO 1.40% (9.8 mV, run W17).
+The block takes the whole 3% static IR-drop limit within itself, so the chip must feed every M9 pin with no drop of its own. IR drop of the chip's grid adds to the block's, so a chip that shares the limit must tighten the block's share, and the block must then be signed off again against it. The static drop is taken at the workload's power, instance by instance, and each SRAM draws there what the power figure below gives it. The whole sign-off run of release 1.1 (layout L6, run W8) measured a static drop of 2.57% (18.0 mV) with both supplies fed at their 16 M9 pins each, and 2.58% (18.1 mV) on the ECO after the kit update (run W9); release 1.0 read 2.16% (15.1 mV, run W4). From release 1.2 the route stage keeps every M1 rail via that mirroring the cells beside it clears, and layout L24 reads 1.40% (9.8 mV, run W16) and its ECO 1.40% (9.8 mV, run W17). Release 1.3's layout L25 reads 1.73% (12.1 mV, run W20) and its ECO 1.75% (12.3 mV, run W22).
 
 Power
 -----
 
-Each SRAM's clock is gated to its accesses from release 1.1, so an SRAM that is not read or written takes no clock edge. On the workload of the testbench (``test=workload``), the whole sign-off run of release 1.1 (run W8) gave 106.7 mW at the typical corner, 78.0 mW of it in the SRAMs, against 217.1 mW for release 1.0 (run W4). Release 1.2 reads 105.66 mW (run W16), the spare cells drawing only their leakage, with a clock tree of 1,566 buffers that draws 10.14 mW with its clock gates (11.2 mW in release 1.1). The README gives the figures by component.
+Each SRAM's clock is gated to its accesses from release 1.1, so an SRAM that is not read or written takes no clock edge. On the workload of the testbench (``test=workload``), the whole sign-off run of release 1.1 (run W8) gave 106.7 mW at the typical corner, 78.0 mW of it in the SRAMs, against 217.1 mW for release 1.0 (run W4). Release 1.2 reads 105.66 mW (run W16), the spare cells drawing only their leakage, with a clock tree of 1,566 buffers that draws 10.14 mW with its clock gates (11.2 mW in release 1.1). Release 1.3 reads 105.00 mW (run W20), with a tree of 1,478 buffers that draws 9.50 mW. The README gives the figures by component.
 
 The sign-off power figure of an SRAM has two parts. One is the stated 1.4 mW of the requirements, which the project's limits add to every SRAM whatever its activity (56.0 mW for the 40). The other is the macro view's own energy at the workload's activity: 1.345 pJ on each edge of its clock pin, a little on each toggling input, and 0.129 mW of leakage. In 1.0 every SRAM was clocked in every cycle, so the second part came to 3.29 mW and each SRAM drew about 4.7 mW. In 1.1 it follows the SRAM's accesses, which the plan's section on SRAM clock gating derives and counts. The static drop is taken with the same figure for each SRAM. These figures are estimates, because the SRAM has a typical view only.
 
@@ -147,3 +147,5 @@ Both levels are signed off at release 1.0, commit ``020412b``. In a fresh clone 
 Release 1.1 is commit ``5a41210``: in ``make release`` from a fresh clone of it, both levels gave ``SIGNOFF PASS`` under the release bars (runs W10 and W11). Before those runs, on layout L6 and its ECO E5 (scripts of commit ``baec1ab``, RTL of ``dc13398``), the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W8: setup +23.3 ps at SS, hold +6.95 ps at FF, static drop 2.57%, 106.7 mW) and for ``signoff/ips_eco.toml`` (run W9: setup +18.7 ps at SS_update, hold +6.96 ps at FF_update, static drop 2.58%, 106.6 mW).
 
 Release 1.2 adds 1,197 spare cells in 63 clusters for metal-only fixes, each with its inputs tied and its output open, named ``spare_<cluster>_<label>`` (the plan's section on spare cells). On layout L24 and its ECO E8 (scripts of commit ``fb1a623``, RTL of ``dc13398``) the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W16: setup +32.5 ps at SS, hold +6.85 ps at FF, static drop 1.40%, 105.66 mW) and for ``signoff/ips_eco.toml`` (run W17: setup +36.2 ps at SS_update, hold +7.53 ps at FF_update, static drop 1.40%, 105.58 mW). Release 1.2 is commit ``732fb02``, whose ``make release`` in a fresh clone gave ``SIGNOFF PASS`` under the release bars at both levels (runs W18 and W19). Commit ``795d68f``, the first release of 1.2 (runs W14 and W15 on layout L20), drew 107.15 mW, over the power target. Pins, pin order, outline, macro places and the M7 reservation are those of releases 1.0 and 1.1.
+
+Release 1.3 mends two faults of the RTL (commit ``d82f391``): an idle lane let definition writes at one a cycle hold its recomputes off, and the time-of-day reset handshake could end on an acknowledge left high at power-up while ``tod_clk`` was stopped. Its layout L25 and ECO E10 (scripts of commit ``68687e6``, the ECO's hold repair now padding every end under 6 ps) gave ``SIGNOFF PASS`` in the whole runs with ``--record`` for ``signoff/ips.toml`` (run W20: setup +23.6 ps at SS, hold +7.78 ps at FF, static drop 1.73%, 105.00 mW) and for ``signoff/ips_eco.toml`` (run W22: setup +24.1 ps at SS_update, hold +10.18 ps at FF_update, static drop 1.75%, 104.97 mW). Pins, pin order, outline, macro places, the spare cells and the M7 reservation are those of release 1.2.

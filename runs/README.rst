@@ -40,6 +40,9 @@ L22 the same at 48 ps                              dc13398   global      .      
 L23 spares free while the tree is built            dc13398   GDS         +13.5  0     +8.0   0        .     .         ``spares.rst``
 L24 L21 and L23 together                           dc13398   GDS         +19.5  0     +8.2   0        .     .         ``spares.rst``
 E8  ECO on L24 with the updated kit                dc13398   GDS         +25.4  0     +7.2   0        .     .         ``spares.rst``
+L25 mended RTL, scripts of release 1.2             d82f391   GDS         +16.7  0     +8.1   0        .     .         ``mends.rst``
+E9  ECO on L25 with the updated kit                d82f391   GDS         +24.6  0     +4.3   0        .     .         ``mends.rst``
+E10 E9 with hold padded under 6 ps                 d82f391   GDS         +25.1  0     +10.5  0        .     .         ``mends.rst``
 === ============================================== ========= =========== ====== ===== ====== ======== ===== ========= ==================
 
 Commits of the scripts behind each flow run: S1 and P1 ``90e8643``; R1 to R6 were steps of the tree and route scripts that were not committed one by one, and their end state, R7, is ``0f569a8``; L1 ``25770fb``; L2 ``d42866b``; L3 ``030237f``; L4 ``e161b55`` (the keep-outs of ``3e26896`` and the routed setup margin), the same layout rebuilt from a fresh clone of ``020412b``; E1 the ECO scripts of ``9e2c14f`` on a copy of the layout of ``ae356bc``; E2 the ECO stage as CI runs it at ``a3522f1``, on L3; E3 the ECO stage of ``make signoff`` in the fresh clone of ``020412b``, on L4. Whole runs: W1 by commit ``1cdcbfa`` on the layout of ``ae356bc``; W2 on L3, recorded in ``829cf12``; W3 on E2, recorded in ``35b507f``; W4 and W5 under the release bars in the ``make signoff`` of the fresh clone of ``020412b``, on L4 and E3. W4s and W5s, after the release: ``signoff run signoff/ips.toml --only slack --record`` on ``build/ips`` (L4) and the same for ``signoff/ips_eco.toml`` on ``build/ips_eco`` (E3, equal to the clone's), commit ``6f4fa34``, which wrote setup and hold into ``runs/signoff.csv`` (+24.6 / +5.5 ps and +24.6 / +5.8 ps, as W4 and W5); the file's other rows are W2's and W3's.
@@ -59,6 +62,8 @@ and L24 the scripts of ``37f4601`` and ``fb1a623`` (L23 without the aim); L24 is
 the ECO stage of ``fb1a623`` on L24. P1 and P2 are ``--only power`` on L21 and L24, and W16 and W17 whole runs with ``--record`` on L24 and E8 from the build folder of ``fb1a623``; W18 and W19 the release runs of ``make release`` in a fresh clone of the release commit ``732fb02``, whose layout and ECO equal L24 and E8 bit for bit. F2 is ``make spare-fix`` on L24
 (scripts of ``fb1a623``, then ``71e9943``). The RTL is still that of ``dc13398``.
 
+Release 1.3: L25 is ``make final`` on the RTL of ``d82f391`` with the scripts of release 1.2, unchanged since ``fb1a623``, and E9 the ECO stage on it, both in the build folder of ``d32eed8``; E10 is the ECO stage of ``68687e6`` on L25; before it, the scripts of ``baa4a22`` rebuilt L24 on the same machine with the same route-stage figures. W20 and W21 are whole runs with ``--record`` on L25 and E9 from that build folder, and W22 the same on E10 from the build folder of ``68687e6``; W20 and W22 wrote ``runs/signoff.csv`` anew.
+
 RTL freeze: the RTL is frozen at commit ``b3765da``, after the first whole sign-off run called for no RTL change. The RTL column names the commit whose RTL the netlist was synthesized from. The first placement and the first two tree runs used a netlist of the same units before the last walker edit. Synthesis slack is the tool's own estimate, which spends spare time on area.
 
 Function runs of the sign-off command:
@@ -73,6 +78,8 @@ mutants after the model cases          25 of 30 (83%, 85% needed), 19 of 20 in c
 mutants after the walker and tod tests 28 of 30, 20 of 20 in control                                ``checks.rst``
 mutants on the 1.1 freeze ``dc13398``  28 of 30, 20 of 20 in control (W6 and W8, scripts            ``power.rst``
                                        ``8e2eeae`` and ``baec1ab``)
+bench on the mends ``d82f391``         16 of 16 runs (``--only lock,design,bench``)                 ``mends.rst``
+coverage and mutants on ``d82f391``    100% and 100%; 28 of 30, 20 of 20 in control                 ``mends.rst``
 ====================================== ============================================================ ============================
 
 The first two function runs were made on the testbench between commits ``d6f9476`` and ``c81a96c``; which commit of that span each read was not recorded. The third read ``c81a96c`` and the fourth ``6bf82dc``; the whole runs W2, W3 and W4 below repeat 28 of 30 and 20 of 20.
@@ -121,6 +128,12 @@ W18 layout L24, ``make release`` in a fresh clone of      PASS under ``--release
     ``732fb02``, ``--release``                            applicable; record 20 of 20, lock compared
 W19 ECO E8 on L24, ``signoff/ips_eco.toml``, the same     PASS under ``--release``: 30 passed, 4 not  ``spares.rst``
     ``make release``                                      applicable; record 20 of 20
+W20 layout L25 of ``d32eed8``, ``--record``               PASS: 28 passed, 6 not applicable; wrote    ``mends.rst``
+                                                          18 figures to ``runs/signoff.csv``
+W21 ECO E9 on L25, ``signoff/ips_eco.toml``,              PASS: 29 passed, 5 not applicable; hold     ``mends.rst``
+    ``--record``                                          +4.0 ps under the 5 ps aim; written over
+W22 ECO E10 on L25, ``signoff/ips_eco.toml``,             PASS: 29 passed, 5 not applicable; wrote    ``mends.rst``
+    ``--record``, scripts of ``68687e6``                  18 figures to ``runs/signoff.csv``
 P1  layout L21, ``--only power``                          PARTIAL: power 4 of 4, 105.62 mW            ``spares.rst``
 P2  layout L24, ``--only power``                          PARTIAL: power 4 of 4, 105.66 mW            ``spares.rst``
 T1  the metal-only fix F1 on L20,                         PARTIAL: frozen 4 of 4, routing 6 of 6, drc ``spares.rst``
