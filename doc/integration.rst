@@ -148,4 +148,4 @@ Release 1.1 is commit ``5a41210``: in ``make release`` from a fresh clone of it,
 
 Release 1.2 adds 1,197 spare cells in 63 clusters for metal-only fixes, each with its inputs tied and its output open, named ``spare_<cluster>_<label>`` (the plan's section on spare cells). On layout L24 and its ECO E8 (scripts of commit ``fb1a623``, RTL of ``dc13398``) the whole runs with ``--record`` gave ``SIGNOFF PASS`` for ``signoff/ips.toml`` (run W16: setup +32.5 ps at SS, hold +6.85 ps at FF, static drop 1.40%, 105.66 mW) and for ``signoff/ips_eco.toml`` (run W17: setup +36.2 ps at SS_update, hold +7.53 ps at FF_update, static drop 1.40%, 105.58 mW). Release 1.2 is commit ``732fb02``, whose ``make release`` in a fresh clone gave ``SIGNOFF PASS`` under the release bars at both levels (runs W18 and W19). Commit ``795d68f``, the first release of 1.2 (runs W14 and W15 on layout L20), drew 107.15 mW, over the power target. Pins, pin order, outline, macro places and the M7 reservation are those of releases 1.0 and 1.1.
 
-Release 1.3 mends two faults of the RTL (commit ``d82f391``): an idle lane let definition writes at one a cycle hold its recomputes off, and the time-of-day reset handshake could end on an acknowledge left high at power-up while ``tod_clk`` was stopped. Its layout L25 and ECO E10 (scripts of commit ``68687e6``, the ECO's hold repair now padding every end under 6 ps) gave ``SIGNOFF PASS`` in the whole runs with ``--record`` for ``signoff/ips.toml`` (run W20: setup +23.6 ps at SS, hold +7.78 ps at FF, static drop 1.73%, 105.00 mW) and for ``signoff/ips_eco.toml`` (run W22: setup +24.1 ps at SS_update, hold +10.18 ps at FF_update, static drop 1.75%, 104.97 mW). Pins, pin order, outline, macro places, the spare cells and the M7 reservation are those of release 1.2.
+Release 1.3 mends two faults of the RTL (commit ``d82f391``): an idle lane let definition writes at one a cycle hold its recomputes off, and the time-of-day reset handshake could end on an acknowledge left high at power-up while ``tod_clk`` was stopped. Its layout L25 and ECO E10 (scripts of commit ``68687e6``, the ECO's hold repair now padding every end under 6 ps) gave ``SIGNOFF PASS`` in the whole runs with ``--record`` for ``signoff/ips.toml`` (run W20: setup +23.6 ps at SS, hold +7.78 ps at FF, static drop 1.73%, 105.00 mW) and for ``signoff/ips_eco.toml`` (run W22: setup +24.1 ps at SS_update, hold +10.18 ps at FF_update, static drop 1.75%, 104.97 mW). Release 1.3 is commit ``2b54262``, whose ``make release`` in a fresh clone gave ``SIGNOFF PASS`` under the release bars at both levels (runs W23 and W24). Pins, pin order, outline, macro places, the spare cells and the M7 reservation are those of release 1.2.

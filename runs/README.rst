@@ -62,7 +62,7 @@ and L24 the scripts of ``37f4601`` and ``fb1a623`` (L23 without the aim); L24 is
 the ECO stage of ``fb1a623`` on L24. P1 and P2 are ``--only power`` on L21 and L24, and W16 and W17 whole runs with ``--record`` on L24 and E8 from the build folder of ``fb1a623``; W18 and W19 the release runs of ``make release`` in a fresh clone of the release commit ``732fb02``, whose layout and ECO equal L24 and E8 bit for bit. F2 is ``make spare-fix`` on L24
 (scripts of ``fb1a623``, then ``71e9943``). The RTL is still that of ``dc13398``.
 
-Release 1.3: L25 is ``make final`` on the RTL of ``d82f391`` with the scripts of release 1.2, unchanged since ``fb1a623``, and E9 the ECO stage on it, both in the build folder of ``d32eed8``; E10 is the ECO stage of ``68687e6`` on L25; before it, the scripts of ``baa4a22`` rebuilt L24 on the same machine with the same route-stage figures. W20 and W21 are whole runs with ``--record`` on L25 and E9 from that build folder, and W22 the same on E10 from the build folder of ``68687e6``; W20 and W22 wrote ``runs/signoff.csv`` anew.
+Release 1.3: L25 is ``make final`` on the RTL of ``d82f391`` with the scripts of release 1.2, unchanged since ``fb1a623``, and E9 the ECO stage on it, both in the build folder of ``d32eed8``; E10 is the ECO stage of ``68687e6`` on L25; before it, the scripts of ``baa4a22`` rebuilt L24 on the same machine with the same route-stage figures. W20 and W21 are whole runs with ``--record`` on L25 and E9 from that build folder, and W22 the same on E10 from the build folder of ``68687e6``; W20 and W22 wrote ``runs/signoff.csv`` anew. W23 and W24 are the release runs of ``make release`` in a fresh clone of the release commit ``2b54262``, whose layout and ECO equal L25 and E10 bit for bit.
 
 RTL freeze: the RTL is frozen at commit ``b3765da``, after the first whole sign-off run called for no RTL change. The RTL column names the commit whose RTL the netlist was synthesized from. The first placement and the first two tree runs used a netlist of the same units before the last walker edit. Synthesis slack is the tool's own estimate, which spends spare time on area.
 
@@ -134,6 +134,10 @@ W21 ECO E9 on L25, ``signoff/ips_eco.toml``,              PASS: 29 passed, 5 not
     ``--record``                                          +4.0 ps under the 5 ps aim; written over
 W22 ECO E10 on L25, ``signoff/ips_eco.toml``,             PASS: 29 passed, 5 not applicable; wrote    ``mends.rst``
     ``--record``, scripts of ``68687e6``                  18 figures to ``runs/signoff.csv``
+W23 layout L25, ``make release`` in a fresh clone of      PASS under ``--release``: 29 passed, 5 not  ``mends.rst``
+    ``2b54262``, ``--release``                            applicable; record 20 of 20, lock compared
+W24 ECO E10 on L25, ``signoff/ips_eco.toml``, the same    PASS under ``--release``: 30 passed, 4 not  ``mends.rst``
+    ``make release``                                      applicable; record 20 of 20
 P1  layout L21, ``--only power``                          PARTIAL: power 4 of 4, 105.62 mW            ``spares.rst``
 P2  layout L24, ``--only power``                          PARTIAL: power 4 of 4, 105.66 mW            ``spares.rst``
 T1  the metal-only fix F1 on L20,                         PARTIAL: frozen 4 of 4, routing 6 of 6, drc ``spares.rst``

@@ -155,3 +155,12 @@ antenna, rebuilt, levels, faults, record) in 28 minutes:
 Against W21 and 1.2's W17: setup +24.1 ps at SS_update (+21.8, +36.2), hold +10.18 ps at FF_update in both modes
 (+4.01, +7.53), static drop 1.75% (12.3 mV), 104.97 mW, 100,559 placed standard cells, DRC 0, frozen passed.
 ``runs/signoff.csv`` holds W20's rows for ``ips`` and W22's for ``ips_eco``; W21's were written over.
+
+Release
+-------
+
+``make release`` in a fresh clone of the release commit ``2b54262``, beside the lock and with an empty build folder,
+took 85 minutes and passed every step. It rebuilt L25 and E10 bit for bit (final DEF and netlist md5 equal) and gave
+``SIGNOFF PASS`` under the release bars at both levels, with the lock compared (3 of 3) and the record's 20 figures
+within their bars: W23 for ``signoff/ips.toml`` (29 passed, 5 not applicable) and W24 for ``signoff/ips_eco.toml``
+(30 passed, 4 not applicable, frozen 6 of 6).
