@@ -131,7 +131,7 @@ W19 ECO E8 on L24, ``signoff/ips_eco.toml``, the same     PASS under ``--release
 W20 layout L25 of ``d32eed8``, ``--record``               PASS: 28 passed, 6 not applicable; wrote    ``mends.rst``
                                                           18 figures to ``runs/signoff.csv``
 W21 ECO E9 on L25, ``signoff/ips_eco.toml``,              PASS: 29 passed, 5 not applicable; hold     ``mends.rst``
-    ``--record``                                          +4.0 ps under the 5 ps aim; written over
+    ``--record``, scripts of ``d32eed8``                  +4.0 ps under the 5 ps aim; written over
 W22 ECO E10 on L25, ``signoff/ips_eco.toml``,             PASS: 29 passed, 5 not applicable; wrote    ``mends.rst``
     ``--record``, scripts of ``68687e6``                  18 figures to ``runs/signoff.csv``
 W23 layout L25, ``make release`` in a fresh clone of      PASS under ``--release``: 29 passed, 5 not  ``mends.rst``

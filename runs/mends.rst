@@ -11,7 +11,7 @@ Definition writes at one a cycle
 Eight implieds of a lane, each +A +S, stood in the row of leg A. An update of A was followed, from the second edge
 after it, by a definition write to the same lane at every edge (indexes 100 upward, which A does not touch). No
 record of the lane left while the writes came: the eight left from edge n+316, 15 edges after the last write,
-against n+16 without the writes. The plan's section on the lane asks that a steady stream of writes cannot stop
+against n+16 without the writes (``make define-stream`` of ``d32eed8`` on the RTL of ``baa4a22``). The plan's section on the lane asks that a steady stream of writes cannot stop
 recomputes.
 
 An idle lane applied a ready definition write in every cycle, and a cycle that applies one decides nothing in the
@@ -57,15 +57,15 @@ Check                         RTL of ``d82f391``           RTL of ``baa4a22``
                                                            count before the fourth edge (hold low)
 ============================= ============================ ================================================
 
-Under the writes a lane's records leave about one every 12 to 14 edges, since each boundary applies what the
+Under the writes a lane's records leave about one every 12 to 14 edges (``make define-stream`` at ``d32eed8``), since each boundary applies what the
 write buffer held when it began; the writes then come at about 300 in 347 edges, as the lane's write credits
 return more slowly. Neither check bounds that rate or how long ``upd_ready`` may stay low, so a design that held
 the stream until the lane went idle would pass ``define-stream``. ``tod-powerup`` sets the power-up state by
 hierarchical names inside the time-of-day unit, and checks that a valid time lies within the counts that
 ``tod_gray`` held, not its age. Both are listed weaknesses.
 
-The locked testbench passed on the mended RTL (``--only lock,design,bench``: 16 of 16), and coverage (100% of
-lines and branches) and mutants (28 of 30, 20 of 20 in control) read as before in W20. The two survivors are
+The locked testbench passed on the mended RTL (``--only lock,design,bench`` at ``d82f391``: 16 of 16), and coverage
+(100% of lines and branches) and mutants (28 of 30, 20 of 20 in control) read as before in W20 (``d32eed8``). The two survivors are
 mutants 4 and 22, as in release 1.2, which ``tb/README.rst`` describes.
 
 Layout L25 and ECOs E9 and E10
@@ -94,6 +94,9 @@ ECO size                             0 added, 31      184 added, 95    E8; E10
                                      resized          resized, 530
                                                       nets routed
 ==================================== ================ ================ ===============================
+
+L24 and E8 are the layout and ECO of ``fb1a623`` (W16, W17), L25 the route stage at ``d32eed8`` (W20), and E10 the ECO stage
+at ``68687e6``. The clock figures of L24 are ``make clock-report`` of ``71e9943``, those of L25 the same at ``d32eed8``.
 
 The flow check (12 of 12), the equivalence of both final netlists to the mended RTL (``EQUIVALENT``), floorplan
 (22 of 22), scan shift (37 of 37), four-state (8 of 8), Vt (5.97%, and 5.99% after the ECO E10), the spare check on
