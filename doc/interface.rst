@@ -226,7 +226,7 @@ The two resets are asserted and released independently. ``rst_n`` must be held l
 
 A core reset clears every table, queue, buffer and count of the core, and drops every packet and record inside the engine, including one held in the output buffer. ``upd_ready`` and ``imp_valid`` are low from the fourth rising edge of ``clk`` after ``rst_n`` falls, so no transfer happens from the fifth, and ``upd_ready`` rises at the 260th edge after ``rst_n`` rises. The first packet after the clear is accepted normally. Trigger numbers restart at 1. The time-of-day capture keeps running.
 
-A time-of-day reset alone leaves the core running. Records chosen for output from at most 4 core cycles after ``tod_rst_n`` falls carry time valid 0 and time 0. Time valid stays 0 until ``tod_rst_n`` has risen and ``tod_clk`` has run for at least 4 cycles after that, even if ``tod_clk`` was stopped during the reset. It rises again within 16 ``tod_clk`` cycles of the last of ``tod_rst_n`` rising, the core reset ending and ``tod_clk`` starting, also where one reset falls during the handshake of another. A core reset has the same effect on time valid. If ``tod_clk`` has no edge for more than 8 core cycles, records chosen from 13 core cycles after its last edge until 5 core cycles after its next one carry time valid 0 and time 0, so a frozen count is never marked valid. A record never carries time valid 1 with a count that ``tod_gray`` did not hold.
+A time-of-day reset alone leaves the core running. Records chosen for output from at most 4 core cycles after ``tod_rst_n`` falls carry time valid 0 and time 0. Time valid stays 0 until ``tod_rst_n`` has risen and ``tod_clk`` has run for at least 4 cycles after that, even if ``tod_clk`` was stopped during the reset. It rises again within 16 ``tod_clk`` cycles of the last of ``tod_rst_n`` rising, the core reset ending and ``tod_clk`` starting, also where one reset falls during the handshake of another. A core reset has the same effect on time valid. If ``tod_clk`` has no edge for more than 8 core cycles, records chosen from 13 core cycles after its last edge until its next edge carry time valid 0 and time 0, so a frozen count is never marked valid. Records chosen from 5 core cycles after that next edge carry time valid 1 again, unless a reset holds it low. A record never carries time valid 1 with a count that ``tod_gray`` did not hold.
 
 Scan
 ----
